@@ -1,0 +1,19 @@
+// -----------------------------------------------------------------------------
+// rct_icg.sv : integrated clock gate wrapper
+// -----------------------------------------------------------------------------
+
+module rct_icg (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
