@@ -1,0 +1,86 @@
+{
+ "top": "rct_bank",
+ "files": [
+  "rtl/rct_pkg.sv",
+  "rtl/rct_sram_128x64.sv",
+  "rtl/rct_sram_64x64.sv",
+  "rtl/rct_icg.sv",
+  "rtl/rct_sync.sv",
+  "rtl/rct_reset_sync.sv",
+  "rtl/rct_fadd.sv",
+  "rtl/rct_round.sv",
+  "rtl/rct_station.sv",
+  "rtl/rct_accum.sv",
+  "rtl/rct_bank.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 1.111,
+   "target_ns": 1.111
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "rct_tb",
+  "files": [
+   "rtl/rct_ebuf.sv",
+   "rtl/rct_ctx.sv",
+   "rtl/rct_launch.sv",
+   "rtl/rct_drain.sv",
+   "rtl/rct_ingress.sv",
+   "rtl/rct_clk_mux.sv",
+   "rtl/rct_clkrst.sv",
+   "rtl/rct_csr.sv",
+   "rtl/rct_egress.sv",
+   "rtl/rct_return_pipe.sv",
+   "rtl/rct_top.sv",
+   "tb/rct_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=interleave",
+   "+test=drops",
+   "+test=drain_gap",
+   "+test=backpressure",
+   "+test=registers",
+   "+test=abort",
+   "+test=special",
+   "+test=reset_core",
+   "+test=reset_link",
+   "+test=reset_xfer",
+   "+test=reset_both"
+  ],
+  "instance": "dut.u_bank0"
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/rct_model.py",
+ "macros": [
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/flow.mk",
+  "sdc": [
+   "constraints/rct_bank.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_beats_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
