@@ -58,8 +58,8 @@
    "+test=special",
    "+test=reset_core",
    "+test=reset_link",
-   "+test=reset_xfer",
-   "+test=reset_both"
+   "+test=reset_xfer +init_core=16 +init_link=8 +verilator+rand+reset+2 +verilator+seed+3",
+   "+test=reset_both +init_core=16 +init_link=8 +verilator+rand+reset+2 +verilator+seed+7"
   ],
   "instance": "dut.u_bank0"
  },
