@@ -21,6 +21,11 @@ module rct_ctx
   output logic                               dec_first,
   output logic [SLOT_W-1:0]                  dec_slot,
 
+  // Error on the last slot in stage 4
+  input  logic                               error_valid,
+  input  logic [CTX_W-1:0]                   error_ctx,
+  input  logic [1:0]                         error_status,
+
   // Launch register
   input  logic                               launch_accept,
   input  logic                               launch_last,
@@ -425,11 +430,12 @@ module rct_ctx
   // A packet counts when its last slot is in the launch register
   logic packet_end;
 
-  assign packet_end = launch_last && launch_accept;
+  assign packet_end = launch_last && launch_accept && (launch_status == STATUS_DONE);
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
     logic own_arm;
     logic own_abort;
+    logic own_error;
     logic own_end;
     logic own_done;
     logic own_posted;
@@ -437,6 +443,7 @@ module rct_ctx
 
     assign own_arm    = arm_run && (ctx_q == CTX_W'(c));
     assign own_abort  = abort_run && (ctx_q == CTX_W'(c));
+    assign own_error  = error_valid && (error_ctx == CTX_W'(c));
     assign own_end    = packet_end && (launch_ctx == CTX_W'(c));
     assign own_done   = drain_done && (drain_done_ctx == CTX_W'(c));
     assign own_posted = posted_q && (posted_ctx_q == CTX_W'(c));
@@ -454,9 +461,9 @@ module rct_ctx
         end else if (own_abort) begin
           state[c]  <= STATE_DRAINING;
           status[c] <= STATUS_ABORTED;
-        end else if (own_end && armed[c] && launch_status != STATUS_DONE) begin
+        end else if (own_error && armed[c]) begin
           state[c]  <= STATE_DRAINING;
-          status[c] <= launch_status;
+          status[c] <= error_status;
         end else if (own_end && armed[c] && count[c] == COUNT_W'(target[c])) begin
           state[c] <= STATE_DRAINING;
         end else if (own_done) begin
@@ -476,7 +483,7 @@ module rct_ctx
           count[c] <= '0;
           seen[c]  <= '0;
         end else begin
-          if (own_end && launch_status == STATUS_DONE) begin
+          if (own_end) begin
             count[c] <= count[c] + 1'b1;
           end
           if (own_set) begin

@@ -110,6 +110,9 @@ module rct_ingress
   logic [CTX_W-1:0]   dec_ctx;
   logic               dec_first;
   logic [SLOT_W-1:0]  dec_slot;
+  logic               error_valid;
+  logic [CTX_W-1:0]   error_ctx;
+  logic [1:0]         error_status;
   logic               launch_accept;
   logic               launch_last;
   logic [1:0]         launch_status;
@@ -139,6 +142,9 @@ module rct_ingress
     .dec_ctx            (dec_ctx),
     .dec_first          (dec_first),
     .dec_slot           (dec_slot),
+    .error_valid        (error_valid),
+    .error_ctx          (error_ctx),
+    .error_status       (error_status),
     .launch_accept      (launch_accept),
     .launch_last        (launch_last),
     .launch_status      (launch_status),
@@ -175,6 +181,9 @@ module rct_ingress
     .dec_ctx        (dec_ctx),
     .dec_first      (dec_first),
     .dec_slot       (dec_slot),
+    .error_valid    (error_valid),
+    .error_ctx      (error_ctx),
+    .error_status   (error_status),
     .launch_accept  (launch_accept),
     .launch_last    (launch_last),
     .launch_status  (launch_status),

@@ -34,6 +34,11 @@ module rct_launch
   input  logic               dec_first,
   input  logic [SLOT_W-1:0]  dec_slot,
 
+  // Error on the last slot of an accepted packet, in stage 4
+  output logic               error_valid,
+  output logic [CTX_W-1:0]   error_ctx,
+  output logic [1:0]         error_status,
+
   // Launch register state for packet counting
   output logic               launch_accept,
   output logic               launch_last,
@@ -282,6 +287,13 @@ module rct_launch
       end
     end
   end
+
+  // A length error or link cut aborts its context while the last slot is in
+  // stage 4, not at launch, because the next header is decided in its own
+  // stage 4 as early as one cycle later.
+  assign error_valid  = st_valid[STAGES-2] && (st_status[STAGES-2] != STATUS_DONE) && pkt_accept;
+  assign error_ctx    = pkt_ctx;
+  assign error_status = st_status[STAGES-2];
 
   assign next_acc_valid = tail_valid && tail_present && use_accept;
   assign next_acc_hop   = tail_index[HOP_W-1:0];
