@@ -35,9 +35,11 @@
 #   JUNK on / POLL on                 junk beats while lrx_ready is low / background reads
 #   CUTCHECK on                       a packet read in part at a link reset must end in status 3
 #   FIG on                            throughput window of the sustained workload
+#   PWR on                            power window: prints its start or end time in ns
 #   MARK n                            progress label
 #   END
 
+import argparse
 import os
 import random
 import sys
@@ -53,6 +55,9 @@ OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests"
 
 LINK_NOMINAL_PS = 1280
 LINK_FAST_PS = 1000
+
+# Beats left out of the power window at its start and at its end
+POWER_EDGE_BEATS = 256
 
 
 class Script:
@@ -190,30 +195,49 @@ def contributions(chunk, n, p):
 # Sustained workload
 # -----------------------------------------------------------------------------
 
-def gen_workload():
-    s = Script("workload", 101)
-    s.op("LINKPS", LINK_FAST_PS)
+def arm_all(s, n, p):
     chunks = []
     for ctx in range(CONTEXTS):
         chunk = s.new_chunk()
         chunks.append(chunk)
-        s.arm(ctx, chunk, 8, 4)
+        s.arm(ctx, chunk, n, p)
+    return chunks
 
-    # Staggered contexts: about eight open at a time, so drains overlap intake
+
+def staggered_packets(s, chunks, n, p):
+    """Queue every context's packets, about eight contexts open at a time."""
     schedule = []
     for ctx in range(CONTEXTS):
-        order = contributions(chunks[ctx], 8, 4)
+        order = contributions(chunks[ctx], n, p)
         s.rng.shuffle(order)
         for index, item in enumerate(order):
             schedule.append((8 * ctx + 4 * index, ctx, item))
     schedule.sort()
-
-    s.op("FIG", 1)
     for _, _, (chunk, rank, slot) in schedule:
         s.packet(chunk, rank, slot)
+    return len(schedule) * BEATS_PER_PACKET
+
+
+def gen_workload():
+    s = Script("workload", 101)
+
+    # Throughput: the link runs fast, so a beat always waits for the core side
+    s.op("LINKPS", LINK_FAST_PS)
+    chunks = arm_all(s, 8, 4)
+    s.op("FIG", 1)
+    staggered_packets(s, chunks, 8, 4)
     s.drain()
     s.op("FIG", 0)
+
+    # Power: the same traffic at the nominal link period, window away from both ends
     s.op("LINKPS", LINK_NOMINAL_PS)
+    chunks = arm_all(s, 8, 4)
+    beats = staggered_packets(s, chunks, 8, 4)
+    s.op("WAITQ", beats - POWER_EDGE_BEATS)
+    s.op("PWR", 1)
+    s.op("WAITQ", POWER_EDGE_BEATS)
+    s.op("PWR", 0)
+    s.drain()
     s.read_counters()
     s.read_contexts()
     s.write()
@@ -987,6 +1011,10 @@ def gen_reset_both():
 
 
 def main():
+    global OUT_DIR
+    parser = argparse.ArgumentParser(description="Write the testbench scripts.")
+    parser.add_argument("--out", default=OUT_DIR, help="output folder")
+    OUT_DIR = parser.parse_args().out
     os.makedirs(OUT_DIR, exist_ok=True)
     gen_workload()
     gen_interleave()

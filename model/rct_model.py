@@ -28,7 +28,7 @@ REG_CTX_STATE = 0x100
 REG_CTX_CHUNK = 0x140
 
 ID_VALUE = 0x52435401
-CONFIG_VALUE = 4 | (16 << 8) | (20 << 16) | (16 << 24)
+CONFIG_VALUE = 4 | (16 << 8) | (21 << 16) | (16 << 24)
 
 COUNTERS = ["accepted", "duplicate", "unmatched", "range", "malformed", "done", "aborted"]
 COUNTER_OFFSET = dict(zip(COUNTERS, range(REG_PKT_ACCEPTED, REG_CPL_ABORTED + 4, 4)))

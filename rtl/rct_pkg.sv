@@ -22,7 +22,7 @@ package rct_pkg;
 
   // Elastic buffer and egress
   localparam int EBUF_DEPTH     = 16;
-  localparam int EGR_DEPTH      = 20;
+  localparam int EGR_DEPTH      = 21;
   localparam int CPLQ_DEPTH     = 4;
 
   // Drain gap: cycles from an accumulate beat's launch to the earliest drain of that beat

@@ -255,6 +255,11 @@ module rct_tb;
   longint     figure_beats;
   longint     figure_cycles;
 
+  // Power window of the sustained workload, at the nominal link period
+  bit         power_open;
+  longint     power_beats;
+  longint     power_cycle;
+
   task automatic run_link_sender();
     bit ready_before;
     bit credit_before;
@@ -602,21 +607,101 @@ module rct_tb;
   endtask
 
   task automatic run_csr_checks();
-    realtime last_edge;
-    last_edge = 0;
+    forever begin
+      @(posedge csr_aclk);
+      if (core_in_reset()) begin
+        if (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0)
+          fail("AXI4-Lite ready high during the core reset");
+        if (csr_flush !== 1'b1)
+          fail("csr_flush low during the core reset");
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // csr_aclk and the flush outputs around core resets
+  // ---------------------------------------------------------------------------
+
+  // The divider's clear at the release may hold one phase for a second core
+  // period, so a phase must last one to two clk_core periods. The first edge
+  // after the first release may come later, because a four-state simulator
+  // starts the divider unknown. Both flush outputs fall a few cycles after the
+  // release, behind the reset synchronizers.
+  localparam real CLOCK_TOLERANCE  = 0.001;
+  localparam int  EG_FLUSH_CYCLES  = 5;
+  localparam int  CSR_FLUSH_CYCLES = 11;
+
+  bit      core_released;
+  realtime aclk_watch_time;
+  realtime aclk_edge_time;
+  longint  release_cycles;
+  int      aclk_reset_edges;
+
+  task automatic run_release_monitor();
+    forever begin
+      wait (rst_core_n === 1'b0);
+      aclk_reset_edges = 0;
+      wait (rst_core_n === 1'b1);
+      if (!core_released)
+        aclk_watch_time = $realtime;
+      core_released = 1;
+      release_cycles = 0;
+      $display("RELEASE %0.3f ns: %0d csr_aclk edges while rst_core_n was low", $realtime,
+               aclk_reset_edges);
+    end
+  endtask
+
+  task automatic run_aclk_checks();
+    realtime phase;
     forever begin
       @(csr_aclk);
-      if (checks_on && last_edge > 0 && $realtime - last_edge < core_period - 0.002)
-        fail($sformatf("csr_aclk phase of %0.3f ns", $realtime - last_edge));
-      last_edge = $realtime;
-      if (csr_aclk) begin
-        if (core_in_reset()) begin
-          if (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0)
-            fail("AXI4-Lite ready high during the core reset");
-          if (csr_flush !== 1'b1)
-            fail("csr_flush low during the core reset");
-        end else begin
-              end
+      if (rst_core_n !== 1'b1)
+        aclk_reset_edges++;
+      if (!core_released)
+        continue;
+      if (csr_aclk !== 1'b0 && csr_aclk !== 1'b1) begin
+        fail("csr_aclk unknown after the first core reset");
+        aclk_edge_time = 0;
+        continue;
+      end
+      if (aclk_edge_time > 0) begin
+        phase = $realtime - aclk_edge_time;
+        if (phase < core_period - CLOCK_TOLERANCE || phase > 2.0 * core_period + CLOCK_TOLERANCE)
+          fail($sformatf("csr_aclk %s phase of %0.3f ns, rst_core_n %b", csr_aclk ? "low" : "high",
+                         phase, rst_core_n));
+      end
+      aclk_edge_time = $realtime;
+      aclk_watch_time = $realtime;
+    end
+  endtask
+
+  task automatic run_flush_checks();
+    real limit;
+    forever begin
+      @(posedge clk_core);
+      if (!core_released)
+        continue;
+
+      // csr_aclk still running, in reset or out of it
+      limit = (aclk_edge_time > 0) ? 2.0 : 4.0;
+      if ($realtime - aclk_watch_time > limit * core_period + CLOCK_TOLERANCE) begin
+        fail($sformatf("csr_aclk stopped since %0.3f ns, rst_core_n %b", aclk_watch_time, rst_core_n));
+        aclk_watch_time = $realtime;
+        aclk_edge_time = 0;
+      end
+
+      // Flush outputs: high through the reset, low once it has passed
+      if (rst_core_n !== 1'b1) begin
+        if (core_in_reset() && csr_flush !== 1'b1)
+          fail("csr_flush low during the core reset");
+      end else begin
+        release_cycles++;
+        if (release_cycles == 1 && (eg_flush !== 1'b1 || csr_flush !== 1'b1))
+          fail("eg_flush or csr_flush low before the core reset was synchronized");
+        if (release_cycles >= EG_FLUSH_CYCLES && eg_flush !== 1'b0)
+          fail($sformatf("eg_flush high %0d core cycles after the core reset", release_cycles));
+        if (release_cycles >= CSR_FLUSH_CYCLES && csr_flush !== 1'b0)
+          fail($sformatf("csr_flush high %0d core cycles after the core reset", release_cycles));
       end
     end
   endtask
@@ -1102,6 +1187,8 @@ module rct_tb;
       end else if (op == "LINKPS") begin
         count = $sscanf(line, "%s %h", op, a);
         link_period = a / 1000.0;
+        if (power_open && link_period < REFERENCE_LINK)
+          fail($sformatf("clk_link at %0.3f ns inside the power window", link_period));
       end else if (op == "WAITQ") begin
         count = $sscanf(line, "%s %h", op, a);
         while (link_queue.size() > int'(a))
@@ -1183,6 +1270,21 @@ module rct_tb;
             $display("FIGURE beats_per_kcycle %0d", (1000 * figure_beats + figure_cycles / 2) / figure_cycles);
           $display("workload window: %0d beats over %0d core cycles with a beat in the buffer",
                    figure_beats, figure_cycles);
+        end
+      end else if (op == "PWR") begin
+        count = $sscanf(line, "%s %h", op, a);
+        if (a[0]) begin
+          if (link_period < REFERENCE_LINK)
+            fail($sformatf("power window opened with clk_link at %0.3f ns", link_period));
+          power_open = 1;
+          power_beats = beats_total;
+          power_cycle = core_cycle;
+          $display("FIGURE power_from_ns %0d", longint'($ceil($realtime)));
+        end else begin
+          power_open = 0;
+          $display("FIGURE power_to_ns %0d", longint'($floor($realtime)));
+          $display("power window: %0d link beats over %0d core cycles, clk_link %0.3f ns",
+                   beats_total - power_beats, core_cycle - power_cycle, link_period);
         end
       end else if (op == "E") begin
         fail("expected beat outside EXP");
@@ -1269,6 +1371,9 @@ module rct_tb;
     figure_base = 0;
     figure_beats = 0;
     figure_cycles = 0;
+    power_open = 0;
+    power_beats = 0;
+    power_cycle = 0;
     beat_top = 0;
     last_posted_cycle = 0;
     flush_scoreboard();
@@ -1291,6 +1396,11 @@ module rct_tb;
     checks_on = 0;
     core_reset_time = 1.0e9;
     link_reset_time = 1.0e9;
+    core_released = 0;
+    aclk_watch_time = 0;
+    aclk_edge_time = 0;
+    release_cycles = 0;
+    aclk_reset_edges = 0;
 
     fork
       run_core_clock();
@@ -1299,6 +1409,9 @@ module rct_tb;
       run_core_side();
       run_link_checks();
       run_csr_checks();
+      run_release_monitor();
+      run_aclk_checks();
+      run_flush_checks();
       begin
         #(watchdog_us * 1000.0);
         $display("ERROR %0.3f ns run %s: watchdog expired", $realtime, test_name);
