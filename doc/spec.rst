@@ -234,7 +234,7 @@ this gap.
 3.6 Return path and egress credits
 ----------------------------------
 
-The drain issuer holds ``EGR_DEPTH = 20`` egress credits. It spends one on
+The drain issuer holds ``EGR_DEPTH = 21`` egress credits. It spends one on
 every drain command, with or without data, and gets one back on each
 ``egr_credit`` pulse. The loop that a credit travels is listed below, with
 L' the cycle in which the drain command is in the launch register.
@@ -248,13 +248,17 @@ Row in the return register of bank 3                                L' + 4 + X
 Row in the egress return FIFO, offered on ``eg_``                   L' + 5 + X
 ``egr_credit`` pulse after the entry pops                           L' + 6 + X
 Two stages of ``rct_return_pipe``                                   L' + 8 + X
-Credit counted by the drain issuer, usable for the next issue       L' + 10 + X
+Credit counted by the drain issuer                                  L' + 10 + X
+Next drain command in the launch register                           L' + 11 + X
 ==================================================================  ===========
 
-The loop is 10 + X cycles. With 20 entries and 20 credits, the drain issuer
-keeps one drain per cycle while ``eg_tready`` is high for any bank drain
-latency X up to 10 cycles. The bank gives X = GROUPS + 2, which is 6 cycles at
-``LANES = 4``, so the loop is 16 cycles and 4 credits are spare. The completion queue holds
+The loop is 11 + X cycles, which the testbench confirms: with 16 entries a
+single-contributor stream showed a bubble and with 17 it did not (``LANES = 4``,
+bench run ``backpressure`` on copies of the RTL). With 21 entries and 21
+credits the drain issuer keeps one drain per cycle while ``eg_tready`` is high
+for any bank drain latency X up to 10 cycles. The bank gives X = GROUPS + 2,
+which is 6 cycles at ``LANES = 4`` (loop 17, 4 credits spare) and 10 cycles at
+``LANES = 2`` (loop 21, none spare). The completion queue holds
 ``CPLQ_DEPTH = 4`` descriptors, and an entry that carries a completion pops
 only when the queue has room.
 
@@ -457,7 +461,8 @@ therefore the last to open, a few core cycles after the others.
 7.1 Depth from the credit loop
 ------------------------------
 
-The dissertation *Multi-access Metropolitan Area Networks* names two failure
+The dissertation on multi-access computer networks for the Metropolitan Area
+(the copy read has no title page, so it is named by its subject) names two failure
 modes of a buffer between asynchronous clocks, overflow and metastability
 (section 3.5, The Asynchronous Clock Method). Its buffer absorbs the rate
 difference of two free-running line clocks and is sized for it (section 7.6.6,
