@@ -8,8 +8,9 @@ Kaitaia-RCT Design Review
 The plan was reviewed before design work by working concrete cases through it.
 Each finding below gives the failing case, its severity, the fix now in
 *Kaitaia-RCT Specification* or the reason for none, and the test or run that
-covers it. Rows R1 to R13 come from the first review of the plan, and rows A1
-to A4 from a second reading of it.
+covers it. Rows R1 to R13 come from the first review of the plan, rows A1
+to A4 from a second reading of it, and rows B1 to B6 from the protocol
+models, the testbench and reading the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +146,8 @@ to A4 from a second reading of it.
      - The divider has no asynchronous reset and keeps running through reset.
        It is cleared synchronously for one cycle when the synchronized core
        reset is released (section 6.1).
-     - Testbench reset runs and the four-state reset simulation.
+     - Testbench reset runs, which check that ``csr_aclk`` keeps running
+       through every core reset with phases of one to two core periods.
    * - A2
      - After ``rst_core_n`` alone, the DMA engine could join the beats of two
        chunks, and a register access accepted before the reset was never
@@ -172,3 +174,56 @@ to A4 from a second reading of it.
      - ``LANES`` is fixed at 4. The first synthesis corrects only the cell
        estimate and the bank outline (section 4).
      - ``FIGURE beats_per_kcycle`` of the testbench workload run.
+   * - B1
+     - An accepted packet ended with ``lrx_eop`` on beat 4 and the next
+       packet of the same chunk followed one link cycle later. The context
+       left the armed state only when the short packet's last launch slot
+       was launched, so the next header was still accepted into it.
+     - Serious
+     - The error takes the context out of the armed state while the short
+       packet's last slot is in stage 4, one cycle before any later header
+       is decided (section 3.3).
+     - Testbench run ``drops`` (it failed before the fix).
+   * - B2
+     - The egress credit loop is 11 + X cycles, not 10 + X. At
+       ``LANES = 2`` (X = 10) it is 21 cycles against 20 FIFO entries, and a
+       single-contributor stream showed a one-cycle bubble.
+     - Minor
+     - The return FIFO has 21 entries and the drain issuer 21 credits
+       (section 3.6).
+     - Run ``backpressure`` of the bench and of ``make lanes2-sim``.
+   * - B3
+     - With the first drain 5 cycles after the completing packet's last
+       launch, every drain read of a word comes at least 7 cycles after its
+       last write, so the bank's read-modify-write bypass is never selected.
+     - Minor
+     - None. The bypass stays as the plan's protection for reads in the
+       write cycle. No test can reach it, so a mutant of its select is
+       expected to survive.
+     - Invariant of the pipeline model in *Kaitaia-RCT Protocol Models*.
+   * - B4
+     - With the bitmap-valid flag sampled in cycle 2, a replay three cycles
+       after the original skipped the bitmap read and was accepted again
+       (counterexample C4 of the protocol model).
+     - Minor
+     - Not reachable in the RTL: every packet takes exactly 8 slots at the
+       buffer's read side, so headers are at least 8 cycles apart and the
+       earlier write has landed. The bitmap write-to-read bypass of the plan
+       is therefore not built.
+     - ``make model-xfail`` (C4). Testbench run ``drops`` with back-to-back
+       replays.
+   * - B5
+     - A header of a completed chunk decided in the two cycles before the
+       completing packet's last slot is launched finds the context still
+       armed. It is counted as a duplicate or range drop where the
+       specification counts it as unmatched. Only the counters differ.
+     - Minor
+     - Open. The fix is to apply the completion at stage 4 as B1 does for
+       errors, which moves the counting point of the plan.
+     - Not covered.
+   * - B6
+     - A beat in the buffer's read register at a link reset is lost, and its
+       packet is reported as cut (status 3) even when it was the last beat.
+     - Minor
+     - Open. The context ends with status 3 and no data either way.
+     - Not covered.

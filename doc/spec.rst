@@ -138,7 +138,7 @@ Cycle      Stage                                                               U
 1          Chunk ID compared with the 16 contexts, N and P range checks        ``rct_ctx``
 2          Context number, range result and bitmap-valid flag registered       ``rct_ctx``
 3          Bitmap read address presented (no read when the flag is clear)      ``rct_ctx``
-4          Bitmap word out, write-to-read bypass, drop rules, rank bit tested  ``rct_ctx``
+4          Bitmap word out, drop rules, rank bit tested                        ``rct_ctx``
 5          Bitmap set written, decision passed to the launch stage             ``rct_ctx``
 6          Beat in the launch register (``beat_out_*`` of the ingress)         ``rct_launch``
 7 to 9     Stations of banks 0, 1 and 2                                        ``rct_station``
@@ -152,10 +152,14 @@ The first write in bank 3 falls in cycle 15, which meets the limit with no
 cycle to spare. The planned split is 5 cycles of header decision, 1 of launch,
 4 along the chain and 5 from station to first write. A header decision applies
 to all 8 launch slots of its packet, so the payload beats wait in a 5-stage
-delay line beside the header pipeline. A second header for the same bitmap
-word within the next cycles sees the first one's bit through the bypass in
-cycle 4. The context must still be armed in cycle 4, so an abort or an error
-completion reaches every header not yet decided. Any cycle added on this path
+delay line beside the header pipeline. Every packet takes exactly 8 slots at
+the buffer's read side, short ones filled with empty slots before the next
+header is read, so two headers are at least 8 cycles apart and the first one's
+bitmap write (cycle 5) has landed before the second one's read (cycle 3). The
+plan's bitmap write-to-read bypass is therefore not built. The context must
+still be armed in cycle 4, so an abort reaches every header not yet decided. A
+length error takes its context out of the armed state while the short packet's
+last slot is in stage 4, one cycle before any later header can be decided. Any cycle added on this path
 breaks the limit.
 
 3.4 Bank pipeline
@@ -227,9 +231,12 @@ is presented. The SRAM returns the old sum, and the bypass sees no write to
 that word in that cycle, so the drained row misses the completing packet. The
 gap counts from the last beat of the completing packet, and drains are issued
 in beat order, so it holds for every beat of that packet and of every packet
-counted before it. *Kaitaia-RCT Protocol Models* checks this pipeline cycle by
-cycle, and the testbench completes a context with a slot-0 packet at exactly
-this gap.
+counted before it. Because the whole drain waits for the last beat, the drain
+of beat ``b`` comes at least 7 cycles after the write of beat ``b``, and the
+bypass is never selected in traffic (*Kaitaia-RCT Protocol Models* shows this
+as an invariant, and shows that a gap of 4 counted per beat fails). The
+testbench completes a context with a slot-0 packet at the shortest gap that the
+design allows.
 
 3.6 Return path and egress credits
 ----------------------------------
