@@ -636,6 +636,8 @@ module rct_tb;
   realtime aclk_edge_time;
   longint  release_cycles;
   int      aclk_reset_edges;
+  int      aclk_rises;
+  bit      test_window;
 
   task automatic run_release_monitor();
     forever begin
@@ -657,11 +659,20 @@ module rct_tb;
       @(csr_aclk);
       if (rst_core_n !== 1'b1)
         aclk_reset_edges++;
+      if (csr_aclk === 1'b1)
+        aclk_rises++;
       if (!core_released)
         continue;
       if (csr_aclk !== 1'b0 && csr_aclk !== 1'b1) begin
         fail("csr_aclk unknown after the first core reset");
         aclk_edge_time = 0;
+        continue;
+      end
+
+      // In test mode csr_aclk is clk_core itself, which the test-mode entry checks
+      if (test_window) begin
+        aclk_edge_time = 0;
+        aclk_watch_time = $realtime;
         continue;
       end
       if (aclk_edge_time > 0) begin
@@ -696,7 +707,7 @@ module rct_tb;
           fail("csr_flush low during the core reset");
       end else begin
         release_cycles++;
-        if (release_cycles == 1 && (eg_flush !== 1'b1 || csr_flush !== 1'b1))
+        if (release_cycles == 1 && !test_window && (eg_flush !== 1'b1 || csr_flush !== 1'b1))
           fail("eg_flush or csr_flush low before the core reset was synchronized");
         if (release_cycles >= EG_FLUSH_CYCLES && eg_flush !== 1'b0)
           fail($sformatf("eg_flush high %0d core cycles after the core reset", release_cycles));
@@ -851,6 +862,120 @@ module rct_tb;
       fail($sformatf("register %03h: expected %08h observed %08h (mask %08h)", addr, value, data, mask));
   endtask
 
+  // Two writes issued back to back: the second's address and data are
+  // presented as soon as the first's are taken. The block takes one write at
+  // a time, so neither may be accepted before the first response.
+  task automatic write_pair(input logic [11:0] addr1, input logic [31:0] data1,
+                            input logic [11:0] addr2, input logic [31:0] data2);
+    bit aw_taken;
+    bit w_taken;
+    int responses;
+    bit aw_now;
+    bit w_now;
+    bit b_now;
+    int guard;
+    axi_acquire();
+    aw_taken = 0;
+    w_taken = 0;
+    responses = 0;
+    @(posedge csr_aclk);
+    #(DRIVE_DELAY);
+    csr_awaddr = addr1;
+    csr_awvalid = 1'b1;
+    csr_wdata = data1;
+    csr_wstrb = 4'hF;
+    csr_wvalid = 1'b1;
+    csr_bready = 1'b1;
+    guard = 0;
+    while (responses < 2) begin
+      @(posedge csr_aclk);
+      guard++;
+      if (guard > AXI_LIMIT) begin
+        fail("back-to-back writes not answered");
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+      aw_now = csr_awvalid && csr_awready === 1'b1;
+      w_now = csr_wvalid && csr_wready === 1'b1;
+      b_now = csr_bvalid === 1'b1 && csr_bready;
+      if (b_now) begin
+        if (csr_bresp !== 2'b00)
+          fail($sformatf("back-to-back write %0d: response %0d", responses + 1, csr_bresp));
+        responses++;
+      end
+      if (((aw_now && aw_taken) || (w_now && w_taken)) && responses == 0)
+        fail("second write accepted before the first write's response");
+      #(DRIVE_DELAY);
+      if (aw_now) begin
+        if (aw_taken)
+          csr_awvalid = 1'b0;
+        csr_awaddr = addr2;
+        aw_taken = 1;
+      end
+      if (w_now) begin
+        if (w_taken)
+          csr_wvalid = 1'b0;
+        csr_wdata = data2;
+        w_taken = 1;
+      end
+    end
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    csr_bready = 1'b0;
+    axi_lock = 0;
+  endtask
+
+  // Two reads issued back to back, the same way
+  task automatic read_pair(input logic [11:0] addr1, input logic [31:0] value1, input logic [31:0] mask1,
+                           input logic [11:0] addr2, input logic [31:0] value2, input logic [31:0] mask2);
+    bit ar_taken;
+    int responses;
+    bit ar_now;
+    bit r_now;
+    int guard;
+    axi_acquire();
+    ar_taken = 0;
+    responses = 0;
+    @(posedge csr_aclk);
+    #(DRIVE_DELAY);
+    csr_araddr = addr1;
+    csr_arvalid = 1'b1;
+    csr_rready = 1'b1;
+    guard = 0;
+    while (responses < 2) begin
+      @(posedge csr_aclk);
+      guard++;
+      if (guard > AXI_LIMIT) begin
+        fail("back-to-back reads not answered");
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+      ar_now = csr_arvalid && csr_arready === 1'b1;
+      r_now = csr_rvalid === 1'b1 && csr_rready;
+      if (r_now) begin
+        if (csr_rresp !== 2'b00)
+          fail($sformatf("back-to-back read %0d: response %0d", responses + 1, csr_rresp));
+        if (responses == 0 && (csr_rdata & mask1) !== (value1 & mask1))
+          fail($sformatf("back-to-back read of %03h: expected %08h observed %08h", addr1, value1, csr_rdata));
+        if (responses == 1 && (csr_rdata & mask2) !== (value2 & mask2))
+          fail($sformatf("back-to-back read of %03h: expected %08h observed %08h", addr2, value2, csr_rdata));
+        responses++;
+      end
+      if (ar_now && ar_taken && responses == 0)
+        fail("second read accepted before the first read's data");
+      #(DRIVE_DELAY);
+      if (ar_now) begin
+        if (ar_taken)
+          csr_arvalid = 1'b0;
+        csr_araddr = addr2;
+        ar_taken = 1;
+      end
+    end
+    csr_arvalid = 1'b0;
+    csr_rready = 1'b0;
+    axi_lock = 0;
+  endtask
+
   task automatic run_command(input int ctx, input int op, output int result);
     logic [31:0] status;
     reg_write(REG_COMMAND, (op << 8) | ctx, 2'b00);
@@ -937,6 +1062,85 @@ module rct_tb;
         apply_reset(kind, 16, 8);
       end
     join_none
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test mode
+  // ---------------------------------------------------------------------------
+
+  // scan_mode changes only while rst_core_n is low, four core cycles into a
+  // reset of the minimum length, and scan_en stays low throughout.
+  task automatic mode_reset(input bit mode);
+    @(posedge clk_core);
+    #(0.3);
+    reset_active = 1;
+    rst_core_n = 1'b0;
+    core_reset_time = $realtime;
+    link_queue.delete();
+    flush_scoreboard();
+    $display("RESET %0.3f ns for scan_mode %0b", $realtime, mode);
+    repeat (4) @(posedge clk_core);
+    #(0.3);
+    scan_mode = mode;
+    repeat (12) @(posedge clk_core);
+    #(0.3);
+    if (!mode)
+      test_window = 0;
+    rst_core_n = 1'b1;
+    reset_active = 0;
+  endtask
+
+  // With the divider bypassed csr_aclk is clk_core: high in each high phase,
+  // low in each low phase, one rising edge per core cycle. A register side
+  // that is still in reset or has no clock would stop every later access, so
+  // a failure here ends the run.
+  task automatic enter_test_mode();
+    int rises;
+    int wrong;
+    axi_acquire();
+    test_window = 1;
+    mode_reset(1);
+    repeat (4) @(posedge clk_core);
+    #(core_period / 4.0);
+    rises = aclk_rises;
+    wrong = 0;
+    repeat (16) begin
+      @(posedge clk_core);
+      #(core_period / 4.0);
+      if (csr_aclk !== 1'b1)
+        wrong++;
+      @(negedge clk_core);
+      #(core_period / 4.0);
+      if (csr_aclk !== 1'b0)
+        wrong++;
+    end
+    rises = aclk_rises - rises;
+    if (wrong != 0 || rises != 16) begin
+      fail($sformatf("test mode: csr_aclk off clk_core in %0d of 32 phases, %0d rising edges in 16 core cycles",
+                     wrong, rises));
+      $display("BENCH FAIL test mode");
+      $finish;
+    end
+    if (eg_flush !== 1'b0 || csr_flush !== 1'b0 || csr_arready !== 1'b1) begin
+      fail($sformatf("test mode: eg_flush %b csr_flush %b csr_arready %b after the core reset",
+                     eg_flush, csr_flush, csr_arready));
+      $display("BENCH FAIL test mode");
+      $finish;
+    end
+    $display("TESTMODE %0.3f ns: csr_aclk follows clk_core", $realtime);
+    axi_lock = 0;
+  endtask
+
+  task automatic leave_test_mode();
+    logic [31:0] data;
+    logic [1:0]  bresp;
+    logic [1:0]  rresp;
+    bit          done;
+    axi_acquire();
+    mode_reset(0);
+    axi_access(0, 0, 0, 1, REG_ID, bresp, rresp, data, done, 1);
+    if (!done || rresp !== 2'b00 || data !== ID_VALUE)
+      fail($sformatf("first read after leaving test mode: %08h response %0d", data, rresp));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1110,6 +1314,18 @@ module rct_tb;
         axi_access(1, 12'(a), b, 1, 12'(c), bresp, rresp, value, done);
         if (!done || bresp !== 2'b00 || rresp !== 2'b00 || (value & e) !== (d & e))
           fail($sformatf("write %03h with read %03h: expected %08h observed %08h", a, c, d, value));
+      end else if (op == "WRPAIR") begin
+        count = $sscanf(line, "%s %h %h %h %h", op, a, b, c, d);
+        write_pair(12'(a), b, 12'(c), d);
+      end else if (op == "RDPAIR") begin
+        count = $sscanf(line, "%s %h %h %h %h %h %h", op, a, b, c, d, e, f);
+        read_pair(12'(a), b, c, 12'(d), e, f);
+      end else if (op == "TESTMODE") begin
+        count = $sscanf(line, "%s %h", op, a);
+        if (a[0])
+          enter_test_mode();
+        else
+          leave_test_mode();
       end else if (op == "CLRCNT") begin
         for (int r = 0; r < 7; r++)
           reg_write(REG_PKT_ACCEPTED + 12'(4 * r), 0, 2'b00);
@@ -1401,6 +1617,8 @@ module rct_tb;
     aclk_edge_time = 0;
     release_cycles = 0;
     aclk_reset_edges = 0;
+    aclk_rises = 0;
+    test_window = 0;
 
     fork
       run_core_clock();
