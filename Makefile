@@ -69,3 +69,20 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# -----------------------------------------------------------------------------
+# Layout pictures of the placed levels (committed under doc/images)
+# -----------------------------------------------------------------------------
+
+PICTURE_STAGE ?= 3_5_place_dp
+
+pictures:
+	mkdir -p build/pictures doc/images
+	for level in rct_bank rct_ingress; do \
+	  DB=build/$$level/$(PICTURE_STAGE).odb DEF=build/pictures/$$level.def \
+	    openroad -no_splash -exit scripts/write_def.tcl > build/pictures/$$level.log 2>&1 || exit 1; \
+	  klayout -zz -r scripts/layout_png.py -rd layout=build/pictures/$$level.def \
+	    -rd png=doc/images/$$level.png -rd width=600 || exit 1; \
+	done
+
+.PHONY: pictures

@@ -1,0 +1,163 @@
+# -----------------------------------------------------------------------------
+# rct_ingress.sdc : ingress partition constraints, func and shift modes
+# -----------------------------------------------------------------------------
+# Units: ps and fF. The mode comes from SIGNOFF_MODE (func or shift), default
+# func. Without SIGNOFF_MODE the implementation flow reads this file and leaves
+# scan_en free, so that the shift paths get hold repair.
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+set scan_en_free [expr {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]}]
+
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+set core_period [expr {$mode eq "shift" ? 10000.0 : 1111.0}]
+set link_period [expr {$mode eq "shift" ? 10000.0 : 1280.0}]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_link -period $link_period [get_ports clk_link]
+set_clock_uncertainty -setup 33 [get_clocks {clk_core clk_link}]
+set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_link}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk_core clk_link}]
+}
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The bitmap register file has a typical view only, so it carries 10% instead of 5%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# -----------------------------------------------------------------------------
+# Test control
+# -----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+  # Shift: reset synchronizers bypassed to the pin, scan muxes select scan_in,
+  # clock gates stay open
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Functional: reset synchronizers in the path
+  set_case_analysis 0 [get_ports scan_mode]
+  if {!$scan_en_free} {
+    # Functional: scan muxes select the functional data
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Port electrical environment
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets against the mean register clock arrival
+# -----------------------------------------------------------------------------
+# Link receive: the top passes lrx_ straight from its north pins, which lie
+# over this partition, through one port buffer. The top's budget of 510 ps
+# plus 40 ps for that buffer and wire gives 550 ps outside.
+#
+# Beat chain, register commands and egress returns: registered on both sides,
+# the far side being a bank station, the register block in the west region or
+# the return pipeline in the south channel. As for the bank, each side keeps
+# 35% of the period inside and the delays are 65% of it (722 ps).
+#
+# core_rst_n, scan_en and the scan ports get half of their clock's period
+# outside (556 ps on clk_core, 640 ps on clk_link). The link chain is the
+# third one (scan_in[2], scan_out[2]).
+
+set core_outside [at_mean_arrival clk_core]
+set link_outside [at_mean_arrival clk_link]
+
+set link_inputs       [get_ports {lrx_valid lrx_sop lrx_eop lrx_chunk_id[*] lrx_rank[*] lrx_slot[*] lrx_data[*]}]
+set link_outputs      [get_ports {lrx_credit lrx_ready}]
+set registered_inputs [get_ports {cmd_req cmd_op[*] cmd_ctx[*] cmd_chunk[*] cmd_n[*] cmd_p[*]
+                                  cmd_addr[*] egr_credit egr_posted egr_posted_ctx[*]}]
+set registered_outputs [get_ports {beat_out_* cmd_ack cmd_result[*] cmd_rdata[*]}]
+set core_test_inputs  [get_ports {core_rst_n scan_en scan_mode scan_in[0] scan_in[1]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1]}]
+set link_test_inputs  [get_ports {scan_in[2]}]
+set link_test_outputs [get_ports {scan_out[2]}]
+
+if {$mode eq "shift"} {
+  set_input_delay  {*}$core_outside -max 3000 [all_inputs -no_clocks]
+  set_input_delay  {*}$core_outside -min 0    [all_inputs -no_clocks]
+  set_output_delay {*}$core_outside -max 3000 [all_outputs]
+  set_output_delay {*}$core_outside -min 0    [all_outputs]
+} else {
+  set_input_delay  {*}$link_outside -max 550 $link_inputs
+  set_input_delay  {*}$link_outside -min 0   $link_inputs
+  set_output_delay {*}$link_outside -max 550 $link_outputs
+  set_output_delay {*}$link_outside -min 0   $link_outputs
+  set_input_delay  {*}$core_outside -max 722 $registered_inputs
+  set_input_delay  {*}$core_outside -min 0   $registered_inputs
+  set_output_delay {*}$core_outside -max 722 $registered_outputs
+  set_output_delay {*}$core_outside -min 0   $registered_outputs
+  set_input_delay  {*}$core_outside -max 556 $core_test_inputs
+  set_input_delay  {*}$core_outside -min 0   $core_test_inputs
+  set_output_delay {*}$core_outside -max 556 $core_test_outputs
+  set_output_delay {*}$core_outside -min 0   $core_test_outputs
+  set_input_delay  {*}$link_outside -max 640 $link_test_inputs
+  set_input_delay  {*}$link_outside -min 0   $link_test_inputs
+  set_output_delay {*}$link_outside -max 640 $link_test_outputs
+  set_output_delay {*}$link_outside -min 0   $link_test_outputs
+}
+
+# -----------------------------------------------------------------------------
+# Crossings between clk_link and clk_core
+# -----------------------------------------------------------------------------
+# Each crossing is bounded to one core period from launch to capture,
+# without clock latency, and has no hold check: the capturing side samples
+# through a synchronizer or reads data that a synchronized pointer qualifies.
+
+# link_rst_n is asynchronous: it clears the link side and, through the
+# reset synchronizers on each clock, releases both sides of the buffer
+set_max_delay 1111 -ignore_clock_latency -from [get_ports link_rst_n]
+set_false_path -hold -from [get_ports link_rst_n]
+
+# Gray write pointer into its synchronizer on clk_core
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_link] \
+  -to [get_pins u_ebuf.u_wr_sync.stage1*/D]
+set_false_path -hold -from [get_clocks clk_link] -to [get_pins u_ebuf.u_wr_sync.stage1*/D]
+
+# Gray read pointer into its synchronizer on clk_link
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] \
+  -to [get_pins u_ebuf.u_rd_sync.stage1*/D]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_ebuf.u_rd_sync.stage1*/D]
+
+# Core-side ready level into its synchronizer on clk_link
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] \
+  -to [get_pins u_ebuf.u_ready_sync.stage1*/D]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_ebuf.u_ready_sync.stage1*/D]
+
+# Buffer entries, written on clk_link and read on clk_core once the
+# synchronized write pointer shows them, at least two core cycles later
+set_max_delay 1111 -ignore_clock_latency -from [get_cells u_ebuf.entry*] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells u_ebuf.entry*] -to [get_clocks clk_core]
+
+if {$scan_en_free} {
+  # Implementation only: scan_en switches only around shift, where the period
+  # is 10 ns and the shift mode times it. The flow buffers it for slew and
+  # load but does not time it against the functional clocks.
+  set_false_path -from [get_ports scan_en]
+}

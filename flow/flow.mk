@@ -1,0 +1,123 @@
+# -----------------------------------------------------------------------------
+# flow.mk : implementation targets per level and stage
+# -----------------------------------------------------------------------------
+# Stages: synth floorplan scan gpl repair dpl, and views for the partitions.
+# Each stage reruns only when the content of its inputs changes (flow/lib/stage.sh).
+
+THREADS   ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export FLOW_ROOT := $(CURDIR)
+
+FLOW_LIB   := flow/lib
+FLOW_STAGE := $(FLOW_LIB)/stage.sh
+OPENROAD   := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# RTL files of a level, as its setup lists them
+flow_rtl = $(shell printf 'source flow/%s/setup.tcl\nputs [join $$rtl_files]\n' $(1) | tclsh)
+
+# Views of the partitions that a level instantiates
+flow_views = $(foreach block,$(2),build/$(block)/views/$(block).lef \
+               build/$(block)/views/$(block)_ss.lib build/$(block)/views/$(block)_ff.lib)
+
+flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(CURDIR)/$(2) FLOW_PARAMS="$(3)"
+
+# -----------------------------------------------------------------------------
+# Stage rules of one level: $(1) level, $(2) short name, $(3) build folder,
+# $(4) parameter overrides, $(5) partitions it instantiates
+# -----------------------------------------------------------------------------
+
+define flow_level
+
+$(2)-synth:
+	@$(call flow_env,$(1),$(3),$(4)) $(FLOW_STAGE) $(3) synth \
+	  $(FLOW_LIB)/synth.tcl $(FLOW_LIB)/kit.tcl flow/$(1)/setup.tcl $(call flow_rtl,$(1)) \
+	  -- yosys -c $(FLOW_LIB)/synth.tcl
+
+$(2)-floorplan: $(2)-synth $(if $(5),$(foreach block,$(5),$(block:rct_%=%)-views))
+	@$(call flow_env,$(1),$(3),$(4)) $(FLOW_STAGE) $(3) floorplan \
+	  $(3)/stamps/synth.sha $(FLOW_LIB)/kit.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/floorplan.tcl \
+	  $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/grid.tcl $(FLOW_LIB)/macros.tcl \
+	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).sdc $(call flow_views,$(1),$(5)) \
+	  -- $(OPENROAD) $(FLOW_LIB)/floorplan.tcl
+
+$(2)-scan: $(2)-floorplan
+	@$(call flow_env,$(1),$(3),$(4)) FLOW_STAGE=scan $(FLOW_STAGE) $(3) scan \
+	  $(3)/stamps/floorplan.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl \
+	  flow/$(1)/setup.tcl constraints/$(1).sdc \
+	  -- $(OPENROAD) $(FLOW_LIB)/place.tcl
+
+$(2)-gpl: $(2)-scan
+	@$(call flow_env,$(1),$(3),$(4)) FLOW_STAGE=gpl $(FLOW_STAGE) $(3) gpl \
+	  $(3)/stamps/scan.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl \
+	  $(FLOW_LIB)/check.tcl flow/$(1)/setup.tcl constraints/$(1).sdc \
+	  -- $(OPENROAD) $(FLOW_LIB)/place.tcl
+
+$(2)-repair: $(2)-gpl
+	@$(call flow_env,$(1),$(3),$(4)) FLOW_STAGE=repair $(FLOW_STAGE) $(3) repair \
+	  $(3)/stamps/gpl.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/place.tcl \
+	  flow/$(1)/setup.tcl constraints/$(1).sdc \
+	  -- $(OPENROAD) $(FLOW_LIB)/place.tcl
+
+$(2)-dpl: $(2)-repair
+	@$(call flow_env,$(1),$(3),$(4)) FLOW_STAGE=dpl $(FLOW_STAGE) $(3) dpl \
+	  $(3)/stamps/repair.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/place.tcl $(FLOW_LIB)/check.tcl \
+	  flow/$(1)/setup.tcl constraints/$(1).sdc \
+	  -- $(OPENROAD) $(FLOW_LIB)/place.tcl
+
+$(2)-place: $(2)-dpl
+
+$(2)-views: $(2)-dpl
+	@$(call flow_env,$(1),$(3),$(4)) $(FLOW_STAGE) $(3) views \
+	  $(3)/stamps/dpl.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/views.tcl constraints/$(1).sdc \
+	  -- sh -c 'for corner in ss ff; do FLOW_CORNER=$$$$corner $(OPENROAD) $(FLOW_LIB)/views.tcl || exit 1; done' 
+
+# Design checks on the placed database, without the stamp
+$(2)-check: $(2)-dpl
+	@$(call flow_env,$(1),$(3),$(4)) FLOW_STAGE=check FLOW_CHECK_STAGE=3_5_place_dp \
+	  $(OPENROAD) $(FLOW_LIB)/place.tcl > $(3)/logs/check.log 2>&1 \
+	  || { tail -n 40 $(3)/logs/check.log; exit 1; }
+	@grep '^check:' $(3)/logs/check.log
+
+$(2)-floorplan-check: $(2)-dpl
+	@$(call flow_env,$(1),$(3),$(4)) FLOW_CHECK_STAGE=3_5_place_dp \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(3)/logs/floorplan_check.log 2>&1 \
+	  || { tail -n 40 $(3)/logs/floorplan_check.log; exit 1; }
+	@grep '^floorplan' $(3)/logs/floorplan_check.log
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-gpl $(2)-repair $(2)-dpl $(2)-place \
+        $(2)-views $(2)-check $(2)-floorplan-check
+
+endef
+
+BANK_LANES ?= 4
+
+$(eval $(call flow_level,rct_bank,bank,build/rct_bank,))
+$(eval $(call flow_level,rct_bank,bank-lanes2,build/rct_bank-lanes2,LANES=2))
+$(eval $(call flow_level,rct_ingress,ingress,build/rct_ingress,))
+$(eval $(call flow_level,rct_top,top,build/rct_top,,rct_bank rct_ingress))
+
+# -----------------------------------------------------------------------------
+# CI and checks
+# -----------------------------------------------------------------------------
+
+ci-bank-gpl: bank-gpl
+
+check: bank-check ingress-check top-check
+
+# Floorplan and scan plan of the bank as CI places it
+floorplan-check: bank-gpl
+	@FLOW_LEVEL=rct_bank FLOW_BUILD=$(CURDIR)/build/rct_bank FLOW_CHECK_STAGE=3_3_place_gp \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/rct_bank/logs/floorplan_check.log 2>&1 \
+	  || { tail -n 40 build/rct_bank/logs/floorplan_check.log; exit 1; }
+	@grep '^floorplan' build/rct_bank/logs/floorplan_check.log
+
+# The check must fail on a database damaged by tests/cases/floorplan_damage.tcl
+floorplan-check-fails: bank-gpl
+	@FLOW_LEVEL=rct_bank FLOW_BUILD=$(CURDIR)/build/rct_bank FLOW_CHECK_STAGE=3_3_place_gp \
+	  FLOW_CHECK_DAMAGE=tests/cases/floorplan_damage.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/rct_bank/logs/floorplan_check_fails.log 2>&1 \
+	  && { echo "floorplan check passed a damaged database"; exit 1; } || true
+	@grep '^floorplan' build/rct_bank/logs/floorplan_check_fails.log
+
+.PHONY: ci-bank-gpl check floorplan-check floorplan-check-fails

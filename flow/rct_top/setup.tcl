@@ -1,0 +1,61 @@
+# -----------------------------------------------------------------------------
+# setup.tcl : rct_top design and flow settings
+# -----------------------------------------------------------------------------
+
+set design rct_top
+
+set rtl_files {
+  rtl/rct_pkg.sv
+  rtl/rct_icg.sv
+  rtl/rct_sync.sv
+  rtl/rct_reset_sync.sv
+  rtl/rct_clk_mux.sv
+  rtl/rct_clkrst.sv
+  rtl/rct_csr.sv
+  rtl/rct_egress.sv
+  rtl/rct_return_pipe.sv
+  rtl/rct_sram_64x64.sv
+  rtl/rct_sram_128x64.sv
+  rtl/rct_ebuf.sv
+  rtl/rct_ctx.sv
+  rtl/rct_launch.sv
+  rtl/rct_drain.sv
+  rtl/rct_ingress.sv
+  rtl/rct_fadd.sv
+  rtl/rct_station.sv
+  rtl/rct_accum.sv
+  rtl/rct_round.sv
+  rtl/rct_bank.sv
+  rtl/rct_top.sv
+}
+set rtl_params [dict create]
+set sdc_file   constraints/rct_top.sdc
+
+# Synthesis: the partitions are hardened apart and stand here as black boxes,
+# whose sources are read for their ports only
+set macro_masters    {}
+set inner_masters    {fakeregfile_64x64 fakeregfile_128x64}
+set block_masters    {rct_bank rct_ingress}
+set blackbox_modules {rct_bank rct_ingress}
+set blackbox_params  {LANES SECTIONS}
+set keep_modules     {}
+set abc_period_ps    1111
+
+# Floorplan targets
+set signal_layers    {M2 M7}
+set clock_layers     {M4 M7}
+set supply_pin_layer M9
+
+# Scan: the top's own chain, on clk_core and on clk_csr, which scan_mode
+# makes clk_core in test
+set scan_chains [list \
+  [dict create name top clock {clk_core u_clkrst.u_clk_mux.u_mux/Y} in scan_in\[15\] out scan_out\[15\]] \
+]
+
+# Placement
+set place_density   0.60
+set setup_margin_ps 10
+set hold_margin_ps  10
+
+# Utilization here counts the partitions, so the top allows more
+set repair_max_utilization 95
