@@ -66,7 +66,8 @@
  "spec": "doc/spec.rst",
  "model": "model/rct_model.py",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "fakeregfile_64x64"
  ],
  "platform": "asap7",
  "flow": {
