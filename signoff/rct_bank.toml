@@ -25,3 +25,30 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# -----------------------------------------------------------------------------
+# Port budgets of the partition (Kaitaia-RCT Specification, partition budgets)
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["beat_in_*", "ret_in_*", "beat_out_*", "ret_out_*"]   # chain registers of neighbouring stations
+modes     = ["func"]
+input_ns  = [0.0, 0.722]
+output_ns = [0.0, 0.722]
+
+[[timing.port]]
+name      = ["core_rst_n", "scan_*"]                                # reset tree and test control from the top
+modes     = ["func"]
+input_ns  = [0.0, 0.556]
+output_ns = [0.0, 0.556]
+
+[[timing.port]]
+name      = ["*"]                                                   # tester in scan shift
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0

@@ -25,3 +25,36 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# -----------------------------------------------------------------------------
+# Port budgets of the partition (Kaitaia-RCT Specification, partition budgets)
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["lrx_*"]                                               # link receive layer, clk_link
+modes     = ["func"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = ["cmd_*", "egr_*", "beat_out_*"]                        # registers of the top and of bank 0
+modes     = ["func"]
+input_ns  = [0.0, 0.722]
+output_ns = [0.0, 0.722]
+
+[[timing.port]]
+name      = ["core_rst_n", "scan_*"]                                # reset tree and test control from the top
+modes     = ["func"]
+input_ns  = [0.0, 0.556]
+output_ns = [0.0, 0.556]
+
+[[timing.port]]
+name      = ["*"]                                                   # tester in scan shift
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0

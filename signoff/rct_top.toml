@@ -25,3 +25,13 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# -----------------------------------------------------------------------------
+# Hardened partitions
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "rct_bank"
+
+[[macro]]
+name = "rct_ingress"
