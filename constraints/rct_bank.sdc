@@ -103,8 +103,8 @@ if {$mode eq "shift"} {
 }
 
 if {$scan_en_free} {
-  # Implementation only: scan_en switches only around shift, where the period
-  # is 10 ns and the shift mode times it. The flow buffers it for slew and
-  # load but does not time it against the functional clocks.
-  set_false_path -from [get_ports scan_en]
+  # Implementation only: scan_en switches in shift, where the period is 10 ns,
+  # so its fanout tree gets four core cycles while its hold check stays
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold  3 -from [get_ports scan_en]
 }

@@ -156,8 +156,15 @@ set_max_delay 1111 -ignore_clock_latency -from [get_cells u_ebuf.entry*] -to [ge
 set_false_path -hold -from [get_cells u_ebuf.entry*] -to [get_clocks clk_core]
 
 if {$scan_en_free} {
-  # Implementation only: scan_en switches only around shift, where the period
-  # is 10 ns and the shift mode times it. The flow buffers it for slew and
-  # load but does not time it against the functional clocks.
-  set_false_path -from [get_ports scan_en]
+  # Implementation only: scan_en also reaches the link chain, so it arrives
+  # on each clock and is timed only against the clock of its capturing flop
+  set_input_delay {*}$link_outside -max 640 -add_delay [get_ports scan_en]
+  set_input_delay {*}$link_outside -min 0   -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_link]
+  set_false_path -from [get_clocks clk_link] -through [get_ports scan_en] -to [get_clocks clk_core]
+
+  # Implementation only: scan_en switches in shift, where the period is 10 ns,
+  # so its fanout tree gets four cycles while its hold check stays
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold  3 -from [get_ports scan_en]
 }

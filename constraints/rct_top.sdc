@@ -159,8 +159,8 @@ if {$mode eq "shift"} {
 # synchronizers of clk_core and clk_csr, and with rst_link_n, through one AND
 # gate, the ingress reset synchronizers of both clocks. Each is bounded to
 # one core period without clock latency and has no hold check.
-
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
+# Asynchronous reset assertion: no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 
 # The ingress takes the combined link reset on a pin that its timing model
@@ -173,8 +173,18 @@ if {[llength $ingress_link_reset]} {
 }
 
 if {$scan_en_free} {
-  # Implementation only: scan_en switches only around shift, where the period
-  # is 10 ns and the shift mode times it. The flow buffers it for slew and
-  # load but does not time it against the functional clocks.
-  set_false_path -from [get_ports scan_en]
+  # Implementation only: scan_en also reaches the ingress link chain, so it
+  # arrives on each clock and is timed only against its capturing clock
+  set_input_delay {*}$link_outside -max 500 -add_delay [get_ports scan_en]
+  set_input_delay {*}$link_outside -min 0   -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_link]
+  set_false_path -from [get_clocks clk_link] -through [get_ports scan_en] -to [get_clocks {clk_core clk_csr}]
+
+  # Implementation only: scan_en switches in shift, where the period is 10 ns,
+  # so its fanout tree gets several cycles while its hold check stays. On
+  # clk_csr, at twice the core period, two of its cycles.
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold  3 -from [get_ports scan_en]
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk_csr]
+  set_multicycle_path -hold  1 -from [get_ports scan_en] -to [get_clocks clk_csr]
 }

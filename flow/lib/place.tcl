@@ -36,7 +36,7 @@ switch $stage {
     estimate_parasitics -placement
 
     buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-    repair_design
+    repair_design -max_wire_length $repair_max_wire_um
     estimate_parasitics -placement
     report_stage 3_4_place_design
 

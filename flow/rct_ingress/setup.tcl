@@ -41,4 +41,7 @@ set scan_chains [list \
 set place_density   0.65
 set setup_margin_ps 10
 set hold_margin_ps  10
+
+# Repeaters at least every 100 um, as the top's cross-strip nets need
+set repair_max_wire_um 100
 set repair_max_utilization 70

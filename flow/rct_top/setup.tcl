@@ -57,5 +57,8 @@ set place_density   0.60
 set setup_margin_ps 10
 set hold_margin_ps  10
 
+# Repeaters at least every 100 um, as the top's cross-strip nets need
+set repair_max_wire_um 100
+
 # Utilization here counts the partitions, so the top allows more
 set repair_max_utilization 95
