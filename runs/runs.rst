@@ -14,6 +14,7 @@ B1      cbdcfb6     rct_top      bench                --         --           --
 B2      13d7a14     rct_top      bench                --         --           --         --        --     12 of 12 after the length-error fix
 M1      7851c8d     rct_top      mutants              --         --           --         --        --     25/30 all (bar 26), 15/20 control (record M1)
 M2      0ae1e4d     rct_top      mutants              --         --           --         --        --     28/30 all, 17/20 control
-P1      see record  rct_bank     detailed placement   +21.1      0            -15.5      --        --     43.2% utilization, 15,722 instances (record P1)
-P2      see record  rct_ingress  detailed placement   +38.5      0            -1.6       --        --     48.9% utilization, 29,910 instances
+P1      9e76663     rct_bank     detailed placement   +21.1      0            -15.5      --        --     43.2% utilization, 15,722 instances (record P1)
+P2      9e76663     rct_ingress  detailed placement   +38.5      0            -1.6       --        --     48.9% utilization, 29,910 instances
+P3      9e76663     rct_top      detailed placement   -22.4      -69.3        -1088.8    --        --     die 611.7 x 112 um, 20,158 own instances (record P3)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================

@@ -14,6 +14,10 @@ times), the ingress and context partition `rct_ingress`, and the top
 *`rct_bank` after detailed placement (run P1): eight 128x64 register files in
 four columns, add lanes between them, chain ports on the west and east edges.*
 
+The strip is 611.7 x 112 um after the ingress grew to 108 um (run P3).
+
+![rct_top placed](doc/images/rct_top.png)
+
 **Status: not signed off.** The RTL, testbench, constraints and the flow
 through detailed placement exist for every level. Clock trees, routing, GDS
 and the full `signoff` runs have not been done yet.
@@ -31,7 +35,7 @@ Each figure names the run that produced it; `runs/runs.rst` lists the runs.
 | Bank read to write per SRAM word | at most 7 cycles | 5 | bench, pipeline model |
 | Setup WNS at SS, placed, `rct_bank` | about -55 ps or better | +21.1 ps | P1 |
 | Setup WNS at SS, placed, `rct_ingress` | about -55 ps or better | +38.5 ps | P2 |
-| Setup WNS at SS, placed, `rct_top` | about -55 ps or better | see runs/runs.rst | P3 |
+| Setup WNS at SS, placed, `rct_top` | about -55 ps or better | -22.4 ps (scan_out ports) | P3 |
 | Utilization, bank / ingress (routed) | 52% / 55% | 43.2% / 48.9% placed | P1, P2 |
 | SLVT share | at most 32% | 4.6% bank, 3.1% ingress (placed) | P1, P2 |
 | Core skew, insertion, hold buffers, IR drop | 100 ps, 595/714 ps, 10%, 3% | not measured (no clock tree yet) | |
