@@ -692,10 +692,13 @@ design with the 30 ps station rule.
 10.1 Outline
 ------------
 
-The die is a strip of 568 x 112 um between the link receive layer to the north
-and the DMA engine to the south. The first outline comes from the estimated
-areas of section 13. It is redone at the first synthesis and again at RTL
-freeze. The regions are listed below in die coordinates.
+The die is a strip of 611.7 x 112 um between the link receive layer to the
+north and the DMA engine to the south (first synthesis, run P3; the plan's
+first outline was 568 um long, with a 64 um ingress). The outline is redone
+again at RTL freeze. The regions of the first outline are listed below in die
+coordinates. The ingress now spans x = 16 to 124 um and the banks start at
+x = 136 um with the same 112 um pitch, which ends the east region at
+611.7 um.
 
 =====================  ========================  ==========  ==============================================
 Region                 x (um)                    y (um)      Contents
@@ -889,20 +892,27 @@ shift length. A scan shift simulation flushes every chain.
 13.1 Cell estimates
 -------------------
 
-The estimates below size the first outline. They are corrected by the first
-synthesis of each level, whose figures go in the marked row from that run's
-record. No figure in that row exists yet.
+The estimates below sized the first outline. The first synthesis of each
+level (runs P1, P2 and P3 in ``runs/``) corrects them, and the corrected
+figures size the outlines from now on.
 
 ==============================================  ============  ============  ============
 Source                                          Bank (each)   Ingress       Top (own)
 ==============================================  ============  ============  ============
 Estimate, cells                                 20,000        20,000        13,000
 SRAMs                                           8 x 128x64    1 x 64x64     none
-First synthesis at ``LANES = 4`` (cells)        pending       pending       pending
+First synthesis at ``LANES = 4`` (cells)        10,908        24,836        11,989
+First synthesis at ``LANES = 2`` (cells)        8,214         --            --
+Placed instances, run P1, P2, P3                15,722        29,910        20,158
+Corrected estimate, cells as placed             16,000        30,000        20,000
 ==============================================  ============  ============  ============
 
-The four banks, the ingress and the top together come to about 113,000 cells
-and 33 SRAMs.
+As placed, the four banks, the ingress and the top come to about 113,000
+cells (4 x 15,722 + 29,910 + 20,158) and 33 SRAMs. The ingress is larger than
+estimated because the elastic buffer alone holds 5,286 flops, so its outline
+grew from 64 to 108 um and the strip from 568 to 611.7 um. ``LANES`` stays 4;
+the count at ``LANES = 2`` is given only to show the size that throughput
+costs.
 
 13.2 Utilization
 ----------------
