@@ -71,7 +71,9 @@
  "model": "model/rct_model.py",
  "macros": [
   "fakeregfile_128x64",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "rct_bank",
+  "rct_ingress"
  ],
  "platform": "asap7",
  "flow": {
