@@ -173,18 +173,19 @@ if {[llength $ingress_link_reset]} {
 }
 
 if {$scan_en_free} {
-  # Implementation only: scan_en also reaches the ingress link chain, so it
-  # arrives on each clock and is timed only against its capturing clock
+  # Implementation only: scan_en also reaches the register block and the
+  # ingress link chain, so it arrives on each clock and is timed only
+  # against the clock of its capturing flop
+  set_input_delay -clock clk_csr -max 500 -add_delay [get_ports scan_en]
+  set_input_delay -clock clk_csr -min 0   -add_delay [get_ports scan_en]
   set_input_delay {*}$link_outside -max 500 -add_delay [get_ports scan_en]
   set_input_delay {*}$link_outside -min 0   -add_delay [get_ports scan_en]
-  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_link]
+  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks {clk_csr clk_link}]
+  set_false_path -from [get_clocks clk_csr]  -through [get_ports scan_en] -to [get_clocks {clk_core clk_link}]
   set_false_path -from [get_clocks clk_link] -through [get_ports scan_en] -to [get_clocks {clk_core clk_csr}]
 
   # Implementation only: scan_en switches in shift, where the period is 10 ns,
-  # so its fanout tree gets several cycles while its hold check stays. On
-  # clk_csr, at twice the core period, two of its cycles.
+  # so its fanout tree gets four cycles while its hold check stays
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold  3 -from [get_ports scan_en]
-  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk_csr]
-  set_multicycle_path -hold  1 -from [get_ports scan_en] -to [get_clocks clk_csr]
 }

@@ -12,6 +12,7 @@ source $root/flow/lib/kit.tcl
 source $root/flow/$level/setup.tcl
 source $root/flow/lib/macros.tcl
 source $root/flow/lib/scan.tcl
+source $root/flow/lib/pins.tcl
 
 read_db $build/$::env(FLOW_CHECK_STAGE).odb
 if {[info exists ::env(FLOW_CHECK_DAMAGE)]} {
@@ -58,7 +59,7 @@ set plan [dict create \
     macros {fakeregfile_64x64 1} \
     pins {
       {lrx_*       north {M5} any}
-      {beat_out_*  east  {M4 M6} full}
+      {beat_out_*  east  {M4 M6} bank}
       {cmd_*       west  {M4 M6} any}
       {clk_link    west  {M4 M6} any}
       {link_rst_n  west  {M4 M6} any}
@@ -168,6 +169,9 @@ proc pin_edge_of {bterm} {
                [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# A partition without return ports still puts its beat ports at the
+# heights of a bank's, which hold in full chain order over the full edge
+set chain_names [chain_ports out]
 set pin_count 0
 set full_spans [dict create]
 foreach rule [dict get $rules pins] {
@@ -196,6 +200,13 @@ foreach rule [dict get $rules pins] {
     }
     if {$span eq "full"} {
       dict lappend full_spans $edge [expr {$edge in {west east} ? $y : $x}]
+    }
+    if {$span eq "bank"} {
+      set slot [lindex [edge_slot [lsearch -exact $chain_names [$bterm getName]] \
+                        [llength $chain_names] $edge {M4 M6} 0.54 [expr {$die_height - 0.54}]] 1 1]
+      if {abs($slot - $y) > 0.001} {
+        finding "port [$bterm getName] at y = $y um, a bank's chain port is at y = $slot um"
+      }
     }
   }
 }
@@ -361,6 +372,22 @@ foreach {master_name count} [dict get $rules macros] {
 # flop's scan mux) to its scan_out, on the clocks its plan entry names, and
 # every scan flop is on exactly one chain. No synchronizer stage is on a chain.
 
+# Flop behind a reset flop's scan mux, through any buffers
+proc muxed_flop {net {depth 0}} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+      return [$load getInst]
+    }
+  }
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {$depth < 64 && [$load isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [muxed_flop [[$inst getFirstOutput] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return ""
+}
+
 # Next scan flop on a chain net, through the buffers that repair added
 proc scan_successor {net {depth 0}} {
   foreach iterm [$net getITerms] {
@@ -373,15 +400,10 @@ proc scan_successor {net {depth 0}} {
       return $inst
     }
     if {$pin eq "B1" && [string match *_scan_mux [$inst getName]]} {
-      set next [[$inst findITerm Y] getNet]
-      foreach load [$next getITerms] {
-        if {[[$load getMTerm] getName] eq "D"} {
-          return [$load getInst]
-        }
-      }
+      return [muxed_flop [[$inst findITerm Y] getNet]]
     }
   }
-  if {$depth < 8} {
+  if {$depth < 64} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
@@ -400,7 +422,7 @@ proc reaches_port {net port {depth 0}} {
   if {[$port getNet] eq $net} {
     return 1
   }
-  if {$depth < 8} {
+  if {$depth < 64} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
