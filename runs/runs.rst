@@ -2,7 +2,7 @@
 Kaitaia-RCT Run Table
 =====================
 
-Each row is one run that decided something. HEAD is the commit that adds
+Each row is one run that decided something.
 this table's last rows. Slack is at the SS corner with
 ideal clocks unless the stage says otherwise; hold is the worst of SS and FF.
 Overflow and DRC counts need global and detailed routing, which no run has
