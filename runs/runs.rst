@@ -17,5 +17,7 @@ M1      7851c8d     rct_top      mutants              --         --           --
 M2      0ae1e4d     rct_top      mutants              --         --           --         --        --     28/30 all, 17/20 control
 P1      9e76663     rct_bank     detailed placement   +21.1      0            -15.5      --        --     43.2% utilization, 15,722 instances (record P1)
 P2      9e76663     rct_ingress  detailed placement   +38.5      0            -1.6       --        --     48.9% utilization, 29,910 instances
-P3      9e76663     rct_top      detailed placement   -22.4      -69.3        -1088.8    --        --     die 611.7 x 112 um, 20,158 own instances (record P3)
+P3      9e76663     rct_top      detailed placement   -22.4      -69.3        -1088.8    --        --     die 611.7 x 112 um, 20,158 own instances (views without a tree)
+P4      acf2d0d     rct_ingress  detailed placement   +28.8      0            -1.6       --        --     48.9% utilization, 29,912 instances (record P3)
+P5      acf2d0d     rct_top      detailed placement   -23.6      -60.3        +3.6       --        --     views with a trial tree, repeaters on long nets (record P3)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================

@@ -14,7 +14,7 @@ times), the ingress and context partition `rct_ingress`, and the top
 *`rct_bank` after detailed placement (run P1): eight 128x64 register files in
 four columns, add lanes between them, chain ports on the west and east edges.*
 
-The strip is 611.7 x 112 um after the ingress grew to 108 um (run P3).
+The strip is 611.7 x 112 um after the ingress grew to 108 um (run P5).
 
 ![rct_top placed](doc/images/rct_top.png)
 
@@ -34,8 +34,8 @@ Each figure names the run that produced it; `runs/runs.rst` lists the runs.
 | Elastic-buffer read to bank 3's first write | at most 15 cycles | 15 (by design, spec 3.3) | bench |
 | Bank read to write per SRAM word | at most 7 cycles | 5 | bench, pipeline model |
 | Setup WNS at SS, placed, `rct_bank` | about -55 ps or better | +21.1 ps | P1 |
-| Setup WNS at SS, placed, `rct_ingress` | about -55 ps or better | +28.8 ps | P2 |
-| Setup WNS at SS, placed, `rct_top` | about -55 ps or better | -23.6 ps (scan_out ports) | P3 |
+| Setup WNS at SS, placed, `rct_ingress` | about -55 ps or better | +28.8 ps | P4 |
+| Setup WNS at SS, placed, `rct_top` | about -55 ps or better | -23.6 ps (scan_out ports) | P5 |
 | Utilization, bank / ingress (routed) | 52% / 55% | 43.2% / 48.9% placed | P1, P2 |
 | SLVT share | at most 32% | 4.6% bank, 3.1% ingress (placed) | P1, P2 |
 | Core skew, insertion, hold buffers, IR drop | 100 ps, 595/714 ps, 10%, 3% | not measured (no clock tree yet) | |
