@@ -55,7 +55,8 @@ The test command is:
 It runs the case check, the bench at every level, the mutants, the bank's
 flow through global placement with the floorplan and scan-plan check, and
 `signoff run --early` at every level. `.ci/run` installs what it needs and
-calls it.
+calls it. From a clean clone of commit 7965b13 it passed all 10 steps in
+about 13 minutes.
 
 Other targets:
 
