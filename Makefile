@@ -77,6 +77,12 @@ ci:
 clean:
 	rm -rf build/*
 
+# The top's power table with the feed points of the pad plan (generated)
+power-table:
+	python3 scripts/feed_points.py > signoff/rct_top.power.toml
+
+.PHONY: power-table
+
 # -----------------------------------------------------------------------------
 # Sign-off: every level to GDS, the command at each level, own scripts
 # -----------------------------------------------------------------------------

@@ -799,7 +799,7 @@ The pin sides are listed below.
 Ports                                          Edge                         Span and layers
 =============================================  ===========================  ==========================
 ``lrx_*``                                      North                        Above the ingress, M5      
-``eg_*``, ``cpl_*``                            South                        x = 280 to 558, M5 and M7 
+``eg_*``, ``cpl_*``                            South                        x = 511 to 558, M5 and M7 
 ``csr_*``, ``clk_*``, ``rst_*``, ``scan_*``    West                         Full height, M4 and M6
 Partition chain ports                          West and east of each        Full height, M4 and M6
                                                partition
@@ -808,7 +808,12 @@ Partition chain ports                          West and east of each        Full
 The ``lrx_`` pins sit over the ingress, inside the west half of the north edge,
 so the link beats enter the elastic buffer without crossing the strip. The
 ``eg_`` and ``cpl_`` pins lie in the east half of the south edge, below the
-egress. A bank's ``beat_in_*`` and ``ret_in_*`` pins stand at the same heights
+east region that holds the egress (331 pins on 47 um, alternating M5 and M7).
+Spread over the whole east half (x = 280 to 558 um), they drew the egress's
+output logic into the south channel and into the channel west of the last
+bank, and its wires then crossed that bank on the horizontal layers that the
+bank blocks: the top's global route overflowed there by about 5,000 edges
+(run P6 in ``runs/``). A bank's ``beat_in_*`` and ``ret_in_*`` pins stand at the same heights
 as its neighbour's ``beat_out_*`` and ``ret_out_*``, so the wires cross the
 channel straight. About 560 chain ports per edge are spread over the full
 100 um.
@@ -836,6 +841,8 @@ Layer    Level        Direction   Width     Pitch      Role
 M1, M2   all          rows        0.018 um  0.54 um    Cell rails
 M5       partition    vertical    0.12 um   2.16 um    Straps, joining the SRAMs' M4 rails over them
 M6       partition    horizontal  0.288 um  4.32 um    Straps and supply pins
+M5, M6   top          both        as above  5.4 um     Straps over the top's own rows, VDD and VSS
+                                                       side by side
 M7       top          vertical    0.544 um  10.8 um    Joins the partitions' M6 straps
 M8       top          horizontal  1.6 um    8.0 um     Mesh
 M9       top          vertical    1.6 um    12.5 um    Mesh and feed points
@@ -843,7 +850,11 @@ M9       top          vertical    1.6 um    12.5 um    Mesh and feed points
 
 The M9 straps are centred at x = 5.875 + 12.5j um for VDD and
 x = 12.125 + 12.5j um for VSS (j = 0 to 44), so that every pad of section 11.2
-has one strap of its own rail beneath it. Vias between M6 and M7 use a cut
+has one strap of its own rail beneath it; on the 560.2 um die the VSS strap
+of j = 44 would stand outside the die and is left out. The M1 and M2 rails
+join each other and the M5 straps; in the partitions' first grid (runs R2 and
+R3) the M1 rails joined M5 directly at a 5.4 um strap pitch, and the drop
+was 0.85 to 1.0% against the 0.5% of section 11.3. Vias between M6 and M7 use a cut
 pitch of 0.34 x 0.08 um, and those between M8 and M9 a cut pitch of 0.114 um.
 The M7 to M9 pitches are a first plan, confirmed once the drop has been
 computed.
@@ -862,11 +873,14 @@ Lower    31        x = 9 + 25n, n even          x = 9 + 25n, n odd
 Upper    81        x = 9 + 25n, n odd           x = 9 + 25n, n even
 =======  ========  ===========================  ===========================
 
-Each rail has 23 pads. The M9 strap of the pad's rail passes 3.125 um from the
+Each rail has 23 pads. The VSS pad of n = 22 in the upper row has no strap
+beneath it on the 560.2 um die (section 11.1), so VSS has 88 feed points and
+VDD 92. The M9 strap of the pad's rail passes 3.125 um from the
 pad's centre (west of it for VDD, east for VSS) and carries a feed point every
 4 um along the pad, at -6, -2, +2 and +6 um from the pad's centre row. Each pad
-therefore feeds the mesh at four points, 92 per rail in all. The top's
-configuration names these points as its power sources. One point per pad
+therefore feeds the mesh at four points. The top's configuration names
+these points as its power sources (``signoff/rct_top.power.toml``, written
+by ``scripts/feed_points.py``). One point per pad
 concentrates the current, and the estimate in *Kaitaia-RCT Design Review*
 (R8) put that above the top's share of the drop.
 

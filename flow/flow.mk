@@ -71,7 +71,8 @@ $(2)-place: $(2)-dpl
 
 $(2)-cts: $(2)-dpl
 	@$(call flow_env,$(1),$(3),$(4)) FLOW_STAGE=cts $(FLOW_STAGE) $(3) cts \
-	  $(3)/stamps/dpl.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/route.tcl $(FLOW_LIB)/clocktree.tcl $(FLOW_LIB)/check.tcl \
+	  $(3)/stamps/dpl.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/route.tcl $(FLOW_LIB)/clocktree.tcl \
+	  $(FLOW_LIB)/trunk.tcl $(FLOW_LIB)/check.tcl \
 	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc \
 	  -- $(OPENROAD) $(FLOW_LIB)/route.tcl
 

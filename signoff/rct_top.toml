@@ -2,7 +2,7 @@
 # rct_top.toml : sign-off configuration, top level
 # -----------------------------------------------------------------------------
 
-include = ["signoff/rct_top.limits.toml", "signoff/coverage.toml"]
+include = ["signoff/rct_top.limits.toml", "signoff/coverage.toml", "signoff/rct_top.power.toml"]
 design  = "design.json"
 
 [files]
@@ -52,10 +52,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps scan flops in after floorplan and stitches the chains by location after global placement"
 
-# The workload run prints the window in which a beat is always waiting. Its
-# throughput phase drives clk_link at 1 ns; the power run keeps it at the
-# signed-off 1.28 ns.
-[power]
-workload = "test=workload +link_floor_ps=1280"
-from_ns  = "power_from_ns"
-to_ns    = "power_to_ns"
+# The power window and the feed points of the pad plan (specification,
+# section 11.2) stand in signoff/rct_top.power.toml, which
+# scripts/feed_points.py writes.

@@ -41,26 +41,87 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "eco: $added cells added by shift-mode hold repair"
 detailed_placement
 
-# Nets on the new cells lose their old wires and are routed again
+# Nets on the new cells lose their old wires and are routed again, and so
+# do the nets of the cells that stand beside a new cell: an untouched pin
+# next to a new buffer can lose its access point (DRT-1231) while the old
+# wire still holds it.
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set bucket_um 2.0
+set neighbour_um 0.6
+set buckets [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
+  set box [$inst getBBox]
+  set key "[expr {int([$box xMin] / ($bucket_um * $dbu))}],[expr {int([$box yMin] / ($bucket_um * $dbu))}]"
+  dict lappend buckets $key $inst
+}
+set destroyed [dict create]
+proc destroy_wires {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      dict set ::destroyed [$net getName] 1
     }
   }
 }
+set margin [expr {round($neighbour_um * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  destroy_wires $inst
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set step [expr {$bucket_um * $dbu}]
+  for {set bx [expr {int($x0 / $step) - 1}]} {$bx <= int($x1 / $step)} {incr bx} {
+    for {set by [expr {int($y0 / $step) - 1}]} {$by <= int($y1 / $step)} {incr by} {
+      if {![dict exists $buckets "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $buckets "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+          destroy_wires $other
+        }
+      }
+    }
+  }
+}
+puts "eco: [dict size $destroyed] nets lose their wires"
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
+# A pin that still has no access point names its net: that net loses its
+# wire too and the route runs again, at most three times
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {all pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: attempt $attempt, [$net getName] loses its wire ($pin)"
+    }
+  }
+}
 
 # Fill, netlist and parasitics as the final stage writes them
 set fill_cells {}

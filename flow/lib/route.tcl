@@ -6,6 +6,7 @@ source $::env(FLOW_ROOT)/flow/lib/common.tcl
 source $root/flow/lib/check.tcl
 source $root/flow/$level/clock.tcl
 source $root/flow/lib/clocktree.tcl
+source $root/flow/lib/trunk.tcl
 
 set stage $::env(FLOW_STAGE)
 
@@ -19,11 +20,21 @@ switch $stage {
 
     set detached [detach_macro_clocks]
     set_wire_rc -clock -layer $clock_wire_layer
-    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-      -sink_clustering_enable {*}$clock_tree_options
+    set report {}
+    if {[info exists trunk_port]} {
+      # The top: its trunk placed by script, the builder on the tap nets only
+      set tree_nets [build_trunk]
+      clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_enable -clk_nets [join [lmap net $tree_nets {$net getName}] " "] {*}$clock_tree_options
+      propagate_clocks
+      estimate_parasitics -placement
+      lappend report {*}$::trunk_report {*}[balance_trunk $trunk_port]
+    } else {
+      clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_enable {*}$clock_tree_options
+    }
     propagate_clocks
     estimate_parasitics -placement
-    set report {}
     if {$clock_balance} {
       if {[llength $block_masters]} {
         lappend report {*}[align_top_registers clk_core $clock_pad_buffer $clock_delay_max]

@@ -12,7 +12,10 @@ set station_skew_ps      30
 set clock_wire_layer     M5
 set clock_root_buffer    BUFx12f_ASAP7_75t_L
 
-set clock_tree_options {}
+# Leaves of the builder's default size (up to 20 sinks over 50 um) left
+# clock pins over the 60 ps slew limit at TT (4 pins at 66.2 ps, run R3): leaves of at most 12
+# sinks over 30 um
+set clock_tree_options {-sink_clustering_size 12 -sink_clustering_max_diameter 30}
 set clock_balance      1
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 

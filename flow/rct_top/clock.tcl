@@ -14,12 +14,38 @@ set csr_insertion_ps     714
 set csr_to_core_mean_ps  50
 set clock_wire_layer     M5
 set clock_root_buffer    BUFx12f_ASAP7_75t_L
-# The tree builder balances the top's registers against the partitions'
-# latency with delay buffers. The corrections that serve the partitions made
-# the top worse (run R4b: pin arrivals 540 to 1,060 ps, clk_csr 940 ps late),
-# so the top keeps the builder's tree as it is (run R4).
+# The tree builder alone balanced the top's registers against the
+# partitions' latency with delay buffers, to about 900 ps of insertion
+# (runs R4a, R4, R4b). The trunk is therefore placed by script
+# (flow/lib/trunk.tcl) and the builder runs on its tap nets only.
 set clock_tree_options {}
 set clock_balance      0
+
+# Trunk: from the west pin along the south channel to a turn point between
+# the second and third bank, back east and west in spines with a node under
+# each partition clock pin. Spine buffers at most 60 um apart: BUFx12f
+# stages of 53 um and BUFx16f stages of 80 um both took about 0.55 ps/um at
+# SS (trials on run R6's placement).
+set trunk_port         clk_core
+set trunk_y_um         4.32
+set trunk_turn_x_um    322.0
+set trunk_east_end_um  514.0
+set trunk_west_end_um  8.0
+set trunk_step_um      60.0
+set trunk_buffer       BUFx12f_ASAP7_75t_L
+set trunk_tap_buffer   BUFx16f_ASAP7_75t_L
+# Top register groups with a tap of their own: name x0 y0 x1 y1 (um)
+set trunk_regions      {west 0 0 16.4 112 east 510.5 0 561 112}
+# The divider takes its tap off the root's net: the register and the clock
+# mux put about 340 ps ahead of the clk_csr registers, and the west end of
+# the trunk came too late for them (trial on run R6's placement)
+set trunk_group_nodes  {divider trunk_net_0}
+# Each early entry gets pads, one at a time, each the slowest of these
+# buffers that does not take it past the latest entry by more than the
+# tolerance; rounds repeat while the latest entry moves
+set trunk_tolerance_ps 8.0
+set trunk_pad_buffers  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_pad_max      6
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Global route: signal layers kept a quarter free for the detailed router,

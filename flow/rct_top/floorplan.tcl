@@ -81,10 +81,14 @@ foreach port [ports_matching {lrx_*}] {
   place_pin_at $port north [list M5 [list [track_nearest M5 x $x] $die_height]]
 }
 
-# DMA engine on the east half of the south edge, under the egress
+# DMA engine on the south edge under the east region, which holds the
+# egress. Spread over the east half of the strip, the pins drew the egress's
+# output logic into the south channel and the channel west of the last bank,
+# and its wires then crossed that bank on horizontal layers that the bank
+# blocks (run P6).
 set south_ports [ports_in_order {eg_tvalid eg_tready eg_tlast eg_tid* eg_flush eg_tdata*
                                  cpl_valid cpl_ready cpl_data*}]
-place_edge_pins $south_ports south {M5 M7} [expr {$die_width / 2.0}] [expr {$die_width - 2.0}]
+place_edge_pins $south_ports south {M5 M7} [expr {$east_start + 1.0}] [expr {$die_width - 2.0}]
 
 # AXI4-Lite, clocks, resets and scan on the west edge, facing the clock unit
 set west_ports [ports_in_order {clk_core clk_link rst_core_n rst_link_n csr_aclk csr_flush

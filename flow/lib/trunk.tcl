@@ -1,0 +1,523 @@
+# -----------------------------------------------------------------------------
+# trunk.tcl : the top's clock trunk, placed by script
+# -----------------------------------------------------------------------------
+# The trunk runs in the south channel from the clock pin to a turn point and
+# back in two spines, east and west. Spine nodes stand under each partition
+# clock pin, so a partition hangs on the node below it. The top's own
+# registers hang in groups on tap buffers: one for the west region, one for
+# the east region and one for each stretch of the south channel, with the
+# divider and the test input of the clock mux on a tap of their own. The
+# tree builder then builds the trees below the tap nets only, and the
+# balancing step pads the early taps and partition pins with buffers until
+# every group lands on the latest one.
+#
+# Settings (flow/LEVEL/clock.tcl): trunk_port, trunk_y_um, trunk_turn_x_um,
+# trunk_step_um, trunk_buffer, trunk_tap_buffer, trunk_regions,
+# trunk_divider, trunk_tolerance_ps, trunk_pad_buffer, trunk_pad_max.
+
+proc trunk_um {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc trunk_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "trunk: no cell $name"
+  }
+  return $master
+}
+
+proc trunk_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer at (x, y) um between two nets
+proc trunk_buffer {name cell x y in_net out_net} {
+  set master [trunk_master $cell]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation [trunk_um $x] [trunk_um $y]
+  $inst setPlacementStatus PLACED
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$inst findITerm [$mterm getName]] connect $in_net
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      [$inst findITerm [$mterm getName]] connect $out_net
+    }
+  }
+  return $inst
+}
+
+proc trunk_iterm_xy {iterm} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [iterm_center $iterm] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Node positions from a to b, at most step apart, through every required x
+proc trunk_positions {a b step required} {
+  set points [lsort -real [concat [list $b] $required]]
+  if {$b < $a} {
+    set points [lsort -real -decreasing [concat [list $b] $required]]
+  }
+  set result {}
+  set last $a
+  foreach x $points {
+    set gap [expr {abs($x - $last)}]
+    set count [expr {int(ceil($gap / $step))}]
+    for {set k 1} {$k < $count} {incr k} {
+      lappend result [expr {$last + ($x - $last) * $k / double($count)}]
+    }
+    if {$gap > 0.5 || ![llength $result]} {
+      lappend result $x
+    }
+    set last $x
+  }
+  return $result
+}
+
+# Each clock gate moves to the centre of the registers it clocks, so that
+# its own tree starts among them; detailed placement legalizes it later
+proc center_clock_gates {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    set n 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lassign [iterm_center $iterm] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr n
+    }
+    if {$n} {
+      $inst setLocation [expr {round($sx / $n)}] [expr {round($sy / $n)}]
+      incr moved
+    }
+  }
+  return "trunk: $moved clock gates moved to the centre of their registers"
+}
+
+# Builds the trunk and returns the nets that the tree builder should take
+proc build_trunk {} {
+  set block [ord::get_db_block]
+  set port $::trunk_port
+  set net [$block findNet $port]
+  if {$net eq "NULL"} {
+    error "trunk: no net $port"
+  }
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set y $::trunk_y_um
+  set turn $::trunk_turn_x_um
+  set report [list [center_clock_gates]]
+
+  # Loads of the clock net, which all leave it
+  set block_pins {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend block_pins $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm [concat $block_pins $loads] {
+    $iterm disconnect
+  }
+
+  # Divider register and the clock mux's test input, which the mux names
+  set divider_pins {}
+  foreach mux $::clock_muxes {
+    lassign $mux mux_name mux_input
+    set register [lindex [divider_entry $mux_name $mux_input] 0]
+    lappend divider_pins [[$block findInst $register] findITerm CLK]
+    foreach iterm [[$block findInst $mux_name] getITerms] {
+      if {$iterm in $loads} {
+        lappend divider_pins $iterm
+      }
+    }
+  }
+
+  # Root and trunk to the turn point
+  set in $net
+  set root_x 1.0
+  set node_x {}
+  set node_net {}
+  set index 0
+  foreach x [concat [list $root_x] [trunk_positions $root_x $turn $::trunk_step_um {}]] {
+    set out [trunk_net trunk_net_$index]
+    trunk_buffer trunk_buf_$index $::trunk_buffer $x [expr {$index == 0 ? $pin_y : $y}] $in $out
+    set in $out
+    incr index
+  }
+  set turn_net $in
+  lappend report [format "trunk: %d buffers from the pin to x = %.1f um" $index $turn]
+
+  # Spines, with a node under each partition clock pin
+  set east_x {}
+  set west_x {}
+  foreach iterm $block_pins {
+    lassign [trunk_iterm_xy $iterm] x
+    if {$x >= $turn} {
+      lappend east_x $x
+    } else {
+      lappend west_x $x
+    }
+  }
+  set nodes {}
+  foreach {side end required} [list east $::trunk_east_end_um $east_x west $::trunk_west_end_um $west_x] {
+    set in $turn_net
+    set count 0
+    foreach x [trunk_positions $turn $end $::trunk_step_um $required] {
+      set out [trunk_net trunk_${side}_net_$count]
+      trunk_buffer trunk_${side}_buf_$count $::trunk_buffer $x $y $in $out
+      lappend nodes [list $x $out]
+      set in $out
+      incr count
+    }
+    lappend report [format "trunk: %s spine, %d buffers to x = %.1f um" $side $count $end]
+  }
+
+  # Partitions on the node below their pin
+  foreach iterm $block_pins {
+    lassign [trunk_iterm_xy $iterm] x
+    set best ""
+    foreach node $nodes {
+      lassign $node nx nnet
+      if {$best eq "" || abs($nx - $x) < $best_d} {
+        set best $nnet
+        set best_d [expr {abs($nx - $x)}]
+      }
+    }
+    $iterm connect $best
+    lappend report [format "trunk: %s/%s on %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]]
+  }
+
+  # The top's registers in groups: named regions first, the divider apart,
+  # the rest on the nearest node
+  set groups [dict create]
+  foreach iterm $loads {
+    lassign [trunk_iterm_xy $iterm] x py
+    if {$iterm in $divider_pins} {
+      dict lappend groups divider $iterm
+      continue
+    }
+    set group ""
+    foreach {name x0 y0 x1 y1} $::trunk_regions {
+      if {$x >= $x0 && $x <= $x1 && $py >= $y0 && $py <= $y1} {
+        set group $name
+        # Clock gates of a region, gathered at their registers, take a
+        # tap of their own with no tree below it
+        if {[is_clock_gate [$iterm getInst]]} {
+          set group ${name}_gates
+        }
+        break
+      }
+    }
+    if {$group eq ""} {
+      set best ""
+      foreach node $nodes {
+        lassign $node nx nnet
+        if {$best eq "" || abs($nx - $x) < $best_d} {
+          set best [$nnet getName]
+          set best_d [expr {abs($nx - $x)}]
+        }
+      }
+      set group "at_$best"
+    }
+    dict lappend groups $group $iterm
+  }
+  foreach iterm $divider_pins {
+    if {[$iterm getNet] eq "NULL" && $iterm ni [dict get $groups divider]} {
+      error "trunk: divider pin [[$iterm getInst] getName] is not on $port"
+    }
+  }
+
+  set tree_nets {}
+  set taps {}
+  dict for {group pins} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $pins {
+      lassign [trunk_iterm_xy $iterm] x py
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $py}]
+    }
+    set cx [expr {$sx / [llength $pins]}]
+    set cy [expr {$sy / [llength $pins]}]
+    set best ""
+    if {[dict exists $::trunk_group_nodes $group]} {
+      set best [$block findNet [dict get $::trunk_group_nodes $group]]
+      if {$best eq "NULL"} {
+        error "trunk: no node net [dict get $::trunk_group_nodes $group] for $group"
+      }
+    }
+    foreach node $nodes {
+      if {$best ne "" && [dict exists $::trunk_group_nodes $group]} {
+        break
+      }
+      lassign $node nx nnet
+      if {$best eq "" || abs($nx - $cx) < $best_d} {
+        set best $nnet
+        set best_d [expr {abs($nx - $cx)}]
+      }
+    }
+    set out [trunk_net trunk_tap_$group]
+    set tap [trunk_buffer trunk_tap_buf_$group $::trunk_tap_buffer $cx $cy $best $out]
+    foreach iterm $pins {
+      $iterm connect $out
+    }
+    if {$group ne "divider" && ![string match *_gates $group]} {
+      lappend tree_nets $out
+    }
+    lappend taps [list $group [$tap getName]]
+    lappend report [format "trunk: tap %-28s %5d pins at (%.1f, %.1f) um on %s" \
+      $group [llength $pins] $cx $cy [$best getName]]
+  }
+
+  # Gated nets below the taps and the divided clock behind the mux
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst]} {
+      set out [[$inst findITerm GCLK] getNet]
+      if {$out ne "NULL"} {
+        lappend tree_nets $out
+      }
+    }
+  }
+  foreach mux $::clock_muxes {
+    set mux_inst [$block findInst [lindex $mux 0]]
+    if {$mux_inst eq "NULL"} {
+      error "trunk: no clock mux [lindex $mux 0]"
+    }
+    lappend tree_nets [[$mux_inst findITerm Y] getNet]
+  }
+  set ::trunk_taps $taps
+  set ::trunk_report $report
+  return $tree_nets
+}
+
+# -----------------------------------------------------------------------------
+# Balance
+# -----------------------------------------------------------------------------
+# Effective arrival of each entry at SS: a partition's pin plus its published
+# mean latency, a tap's registers' mean, and for the divider the mean of the
+# registers behind the clock mux. Every entry below the latest by more than
+# the tolerance gets a buffer ahead of it, round by round.
+
+# Register pins of each tap, found once: pads go in above the taps and
+# partition pins, so the registers below a tap stay the same
+proc trunk_tap_pins {} {
+  set block [ord::get_db_block]
+  set groups [clock_groups]
+  set result [dict create]
+  dict for {key group_pins} $groups {
+    foreach pin $group_pins {
+      set tap [trunk_tap_above [sta::sta_to_db_pin $pin]]
+      if {$tap ne ""} {
+        dict lappend result $tap $pin
+      }
+    }
+  }
+  set mux [$block findInst [lindex [lindex $::clock_muxes 0] 0]]
+  set key "clock [[[$mux findITerm Y] getNet] getName]"
+  if {![dict exists $groups $key]} {
+    error "trunk: no registers behind [$mux getName]"
+  }
+  dict set result divider [dict get $groups $key]
+  # A group's mean is read from at most 200 of its pins, evenly spread
+  # through the group, which keeps each timed trial short
+  dict for {tap pins} $result {
+    set step [expr {max(1, [llength $pins] / 200)}]
+    set sample {}
+    for {set k 0} {$k < [llength $pins]} {incr k $step} {
+      lappend sample [lindex $pins $k]
+    }
+    dict set result $tap $sample
+  }
+  return $result
+}
+
+proc trunk_entries {port} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set entries {}
+  foreach entry [block_clock_pins $port] {
+    lassign $entry inst_name master
+    lappend entries [list $inst_name [list [sta::find_pin $inst_name/$port]] \
+      [expr {[pin_latency_ps $inst_name/$port] + [block_latency_ps $master ss]}]]
+  }
+  if {![info exists ::trunk_pins]} {
+    set ::trunk_pins [trunk_tap_pins]
+  }
+  foreach tap $::trunk_taps {
+    lassign $tap group inst_name
+    set inst [$block findInst $inst_name]
+    set in [input_iterm $inst]
+    set key [expr {$group eq "divider" ? "divider" : $inst_name}]
+    if {![dict exists $::trunk_pins $key]} {
+      continue
+    }
+    set pins [dict get $::trunk_pins $key]
+    lappend entries [list $group [list [sta::find_pin [$inst getName]/[[$in getMTerm] getName]]] \
+      [group_mean_ps $pins]]
+  }
+  return $entries
+}
+
+# The trunk tap above a register clock pin, through tree cells and gates
+proc trunk_tap_above {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match trunk_tap_buf_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {[is_clock_gate $inst]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[is_tree_cell $inst]} {
+      set iterm [input_iterm $inst]
+    } else {
+      return ""
+    }
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# The buffer that now drives a load pin
+proc trunk_driver_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  return [[[$iterm getNet] getFirstOutput] getInst]
+}
+
+# Takes a pad buffer out again, by its exact name: remove_buffers with an
+# empty or unmatched argument would strip every buffer
+proc trunk_unbuffer {inst} {
+  set cells [get_cells -quiet [$inst getName]]
+  if {[llength $cells] != 1} {
+    error "trunk: pad [$inst getName] not found for removal"
+  }
+  remove_buffers $cells
+}
+
+proc trunk_entry_mean {name} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    return [expr {[pin_latency_ps $name/$::trunk_port] + [block_latency_ps [[$inst getMaster] getName] ss]}]
+  }
+  foreach tap $::trunk_taps {
+    lassign $tap group inst_name
+    if {$group eq $name} {
+      set key [expr {$group eq "divider" ? "divider" : $inst_name}]
+      return [group_mean_ps [dict get $::trunk_pins $key]]
+    }
+  }
+  error "trunk: no entry $name"
+}
+
+# Each early entry gets pads, one at a time, each the slowest buffer that
+# does not take it past the target (the latest core entry) by more than half
+# the tolerance; an entry that no pad fits stops. The divider follows the
+# core entries and never sets the target.
+proc balance_trunk {port} {
+  # The constraints' reading put back the platform's clock wire estimate
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set report {}
+  set count 0
+  set done [dict create]
+  # The target is the latest core entry of the first round and never moves,
+  # so that pads that overshoot within the tolerance do not raise it
+  for {set round 1} {$round <= $::trunk_pad_max} {incr round} {
+    set entries [trunk_entries $port]
+    if {$round == 1} {
+      set latest [tcl::mathfunc::max {*}[lmap entry $entries {
+        expr {[lindex $entry 0] eq "divider" ? -1e9 : [lindex $entry 2]}}]]
+    }
+    set padded 0
+    foreach entry $entries {
+      lassign $entry name pins mean
+      if {[dict exists $done $name] || $mean >= $latest - $::trunk_tolerance_ps} {
+        continue
+      }
+      set start $mean
+      set before $count
+      # Pads one at a time until the entry is within the tolerance: the
+      # slowest cell first, swapped for a faster one where it overshoots,
+      # and taken out where even the fastest does
+      while {$mean < $latest - $::trunk_tolerance_ps} {
+        set kept 0
+        set pad ""
+        foreach cell $::trunk_pad_buffers {
+          if {$pad eq ""} {
+            insert_buffer -buffer_cell $cell -load_pins $pins \
+              -buffer_name trunk_pad_$count -net_name trunk_pad_${count}_net
+            set pad [trunk_driver_of [lindex $pins 0]]
+            [[$pad findITerm Y] getNet] setSigType CLOCK
+            incr count
+          } else {
+            replace_cell [get_cells [$pad getName]] $cell
+          }
+          set after [trunk_entry_mean $name]
+          if {$after <= $latest + $::trunk_tolerance_ps / 2.0} {
+            set kept 1
+            break
+          }
+        }
+        if {!$kept} {
+          trunk_unbuffer $pad
+          dict set done $name 1
+          break
+        }
+        incr padded
+        set mean $after
+      }
+      puts [format "trunk: %-28s %.1f to %.1f ps against %.1f ps, %d pads tried" \
+        $name $start $mean $latest [expr {$count - $before}]]
+    }
+    puts [format "trunk: round %d, latest %.1f ps, %d padded" $round $latest $padded]
+    if {!$padded} {
+      break
+    }
+  }
+  set pads 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match trunk_pad_* [$inst getName]]} {
+      incr pads
+    }
+  }
+  foreach entry [trunk_entries $port] {
+    lassign $entry name pins mean
+    lappend report [format "trunk: %-28s %.1f ps" $name $mean]
+  }
+  lappend report "trunk: $pads pad buffers"
+  return $report
+}
