@@ -648,9 +648,31 @@ Partition          SS (ps)               TT (ps)               FF (ps)
 ``rct_ingress``    187.6 to 227.4        137.4 to 166.1        108.0 to 132.2
 =================  ====================  ====================  ====================
 
-The builder's tree at the top does not meet the plan: it delays every core
-sink to about 900 ps and puts the ``clk_csr`` registers 635 ps after the
-core registers (run R4). The trunk has to be placed by script. The clock-gate wrapper
+The builder's tree at the top did not meet the plan: it delayed every core
+sink to about 900 ps and put the ``clk_csr`` registers 635 ps after the
+core registers (run R4). The top's trunk is therefore placed by script
+(``flow/lib/trunk.tcl``, settings in ``flow/rct_top/clock.tcl``):
+
+- A root buffer at the ``clk_core`` pin and BUFx12f stages at most 60 um
+  apart along the south channel (y = 4.32 um) to a turn point at
+  x = 322 um, between the second and third bank; from there an east and a
+  west spine of the same stages, with a node under each partition's clock
+  pin, which hangs on that node.
+- The top's own registers in groups, each on a tap buffer (BUFx16f): the
+  west region, the east region, each stretch of the south channel by its
+  nearest node, and the clock gates of a region apart, moved first to the
+  centre of the registers they clock. The divider register and the clock
+  mux's test input take a tap on the root's net. The tree builder then
+  builds trees below the tap nets, the gated nets and ``clk_csr`` only.
+- Each entry (a partition's pin plus its published mean, or a tap's
+  registers' mean) is padded with buffers, one at a time and each the
+  slowest of four cells that does not overshoot, up to the latest core
+  entry of the first round.
+
+A stage takes about 0.55 ps/um at SS, so the last bank's pin, 470 um of
+trunk from the clock pin, comes at about 300 ps, and with the bank's own
+tree of up to 313 ps the core insertion cannot meet 595 ps on this
+floorplan (trials T1 to T3 in ``runs/``). The clock-gate wrapper
 ``rct_icg`` gates elastic-buffer entries, egress FIFO entries and idle bank
 lanes, and its branches are balanced with the rest of their tree.
 

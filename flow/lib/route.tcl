@@ -102,17 +102,19 @@ switch $stage {
     estimate_parasitics -global_routing
     report_stage 5_0_grt_before_repair
 
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 \
-      -max_utilization $repair_max_utilization
-    if {[catch {repair_timing -hold -hold_margin $hold_margin_ps \
-                  -max_utilization $repair_max_utilization \
-                  -max_buffer_percent $hold_max_buffer_percent} message]} {
-      puts "grt: hold repair stopped: $message"
+    if {![info exists grt_repair] || $grt_repair} {
+      global_route -start_incremental
+      repair_design
+      repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 \
+        -max_utilization $repair_max_utilization
+      if {[catch {repair_timing -hold -hold_margin $hold_margin_ps \
+                    -max_utilization $repair_max_utilization \
+                    -max_buffer_percent $hold_max_buffer_percent} message]} {
+        puts "grt: hold repair stopped: $message"
+      }
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_eco.rpt
     }
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_eco.rpt
     estimate_parasitics -global_routing
     check_antennas -report_file $build/reports/5_1_antenna.rpt
     save_stage 5_1_grt

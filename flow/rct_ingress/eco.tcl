@@ -7,5 +7,6 @@
 set eco_start_stage 6_final
 set eco_keep        {logic pins outline}
 
-# Shift-mode hold repair margin: the ports there have no minimum delay
-set eco_hold_margin_ps 5
+# Shift-mode hold repair margin: the ports there have no minimum delay. At
+# 5 ps one port path still missed by 14.7 ps at sign-off (run R5b).
+set eco_hold_margin_ps 25

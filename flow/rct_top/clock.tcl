@@ -65,6 +65,12 @@ set clock_pad_buffer     BUFx2_ASAP7_75t_L
 # Hold repair may add buffers up to this share of the instances
 set hold_max_buffer_percent 10
 
+# No repair at global route: the router's incremental update stopped with
+# GRT-0228 (an edge's usage read 65535 at the last bank's south edge, by the
+# trunk taps) during setup repair (run R6 tree trial). Timing is repaired
+# after the tree, and what global route changes is judged at sign-off.
+set grt_repair 0
+
 # The divider register moves to the tap that puts the clk_csr registers on
 # the core mean: mux instance and the input that the divider drives
 set clock_muxes {{u_clkrst.u_clk_mux.u_mux B1}}
