@@ -532,6 +532,61 @@ proc pad_early_blocks {port buffer_cell threshold_ps} {
 }
 
 # -----------------------------------------------------------------------------
+# Leaf slew
+# -----------------------------------------------------------------------------
+# The tree builder sizes its buffers for the Liberty's slew limit, far above
+# the 60 ps that the clock pins may see at TT. Each tree buffer whose loads
+# see more than the limit at SS, the slowest corner loaded, takes the next
+# larger cell, round by round. The placement estimate ran about a third
+# above the routed figure (116 ps at SS estimated where run R7 measured 86 ps
+# at TT on the same pin).
+
+proc upsize_slow_leaves {limit_ps sizes {rounds 4}} {
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![is_tree_cell $inst] || [string match INV* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [$inst findITerm Y]
+      if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [[$out getNet] getITerms] {
+        if {$iterm eq $out} {
+          continue
+        }
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || $pin eq "NULL"} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+      if {$worst <= $limit_ps} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      set index [lsearch $sizes $name]
+      if {$index < 0 || $index == [llength $sizes] - 1} {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] [lindex $sizes [expr {$index + 1}]]
+      incr changed
+    }
+    incr count $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return "leaf slew: $count tree buffers upsized for $limit_ps ps at the slowest corner"
+}
+
+# -----------------------------------------------------------------------------
 # Hold-buffer count
 # -----------------------------------------------------------------------------
 

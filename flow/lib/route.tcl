@@ -56,6 +56,12 @@ switch $stage {
     close $channel
     estimate_parasitics -placement
     repair_clock_nets
+    if {[info exists clock_leaf_slew_ps]} {
+      lappend report [upsize_slow_leaves $clock_leaf_slew_ps $clock_upsize_cells]
+      set channel [open $build/reports/4_cts_taps.rpt w]
+      puts $channel [join $report \n]
+      close $channel
+    }
     detailed_placement
     estimate_parasitics -placement
     report_clock_skew -digits 1 > $build/reports/4_cts_skew.rpt
@@ -104,7 +110,10 @@ switch $stage {
 
     if {![info exists grt_repair] || $grt_repair} {
       global_route -start_incremental
-      repair_design
+      if {![info exists repair_slew_margin_pct]} {
+        set repair_slew_margin_pct 0
+      }
+      repair_design -slew_margin $repair_slew_margin_pct
       repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 \
         -max_utilization $repair_max_utilization
       if {[catch {repair_timing -hold -hold_margin $hold_margin_ps \

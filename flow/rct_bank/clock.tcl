@@ -12,10 +12,13 @@ set station_skew_ps      30
 set clock_wire_layer     M5
 set clock_root_buffer    BUFx12f_ASAP7_75t_L
 
-# Leaves of the builder's default size (up to 20 sinks over 50 um) left
-# clock pins over the 60 ps slew limit at TT (52 pins at 82.4 ps, run R2): leaves of at most 12
-# sinks over 30 um
-set clock_tree_options {-sink_clustering_size 12 -sink_clustering_max_diameter 30}
+# The builder's default leaves. Leaves of at most 12 sinks over 30 um made
+# the clock slew worse (86.0 ps at TT on 91 pins against 82.4 ps on 52 in
+# run R2) and the skew too (71 against 54 ps, run R7); the tree buffers are
+# upsized instead until their loads' slew at SS is under the limit.
+set clock_tree_options {}
+set clock_leaf_slew_ps 70
+set clock_upsize_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_balance      1
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
@@ -23,6 +26,10 @@ set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 # and more of M2 and M3, where the first bank route left most of its
 # violations (end-of-line keep-out on M2 above all)
 set route_layer_adjustment 0.25
+
+# Repair at global route keeps signal slew a fifth under the Liberty limit:
+# routed, 16 pins read up to 342.7 ps against 320 ps at SS (run R7)
+set repair_slew_margin_pct 20
 set route_layer_extra      {M2 0.5 M3 0.35}
 
 # Clock gates move to a tap within this distance of their clock pin
