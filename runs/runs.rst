@@ -30,13 +30,27 @@ R4a     --          rct_top      clock tree (trial)   --         --           --
 R4b     --          rct_top      clock tree           -470.8     -21882       -919.8     --        --     -no_insertion_delay and own alignment: worse, hold repair hit its limit
 R4      --          rct_top      clock tree           -242.6     -29255       -1043.4    --        --     stock tree as R4a, hold repair stopped at its limit; global route stopped unfinished (record R4)
 R5      --          rct_ingress  ECO, routing         --         --           +5.0 est.  --        --     shift hold ECO: 282 buffers; detailed route stopped on DRT-1231 (record R5)
+R5b     cfc772c     rct_ingress  sign-off (ECO)       +17.9      0            -14.7      0         52     neighbours' wires too: routed clean; shift removal met, one shift hold endpoint left (record R5)
+P6      cfc772c     rct_top      detailed placement   -37.4      -96.3        -16.6      --        --     egress pins under the east region: the egress leaves the channel west of the last bank (record P6)
+T1      --          rct_top      clock tree (trial)   --         --           --         --        --     scripted trunk, BUFx12f every 53 um: 0.53 ps/um; pads overshoot (record P6)
+T2      --          rct_top      clock tree (trial)   --         --           --         --        --     BUFx16f every 80 um: no faster per micron
+T3      --          rct_top      clock tree (trial)   --         --           --         --        --     gates at their registers, own gate taps, pad cells chosen: target still rises
+R6      53e2b26     rct_top      global route         -96.0      --           -375.5     0         --     trunk: entries 583 to 607 ps at SS, 101 pads; detailed route unfinished at landing (record P6)
+R7      cfc772c     rct_bank     sign-off             -12.1      -12.1        +7.5       0         0      planned grid: drop 0.37%, no DRC marker; smaller leaves: clock slew 86 ps (record R7-R9)
+R8      cfc772c     rct_ingress  sign-off             +34.8      0            -84.3      0         0      planned grid: drop 0.44%, no DRC marker; shift removal as R3, clock slew 97.7 ps
+R9      7831252     rct_bank     sign-off             +11.5      0            +9.0       0         0      default leaves, tree buffers upsized, slew margin: every check passes
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
 commit: R3's clock stage chose register-file leaves by arrival and accepted
 any gate move that helped, which the commit replaced after run C4 (record
 R3). A dash means the flow of that run was never committed as such, except R4 and
-R5, whose flow is the one of the commit that adds these rows. The
+R5, whose flow is the one of the commit that adds these rows. Trials T1 to
+T3 ran forms of ``flow/lib/trunk.tcl`` that preceded its commit. R6's hold
+and setup are single-corner readings of its global-routed database (the
+multi-corner session's own report reads the divided clock wrongly at FF).
+R7 to R9 ran in a separate checkout at 4 threads so that the top could keep
+the views of R2 and R3; R6 reads those views. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.
 

@@ -11,7 +11,7 @@ times), the ingress and context partition `rct_ingress`, and the top
 
 ![rct_bank routed](doc/images/rct_bank.png)
 
-*`rct_bank` routed (run R2): 86 x 100 um, eight 128x64 register files in four
+*`rct_bank` routed (run R9): 86 x 100 um, eight 128x64 register files in four
 columns, add lanes between them, chain ports on the west and east edges.*
 
 ![rct_ingress routed](doc/images/rct_ingress.png)
@@ -21,14 +21,18 @@ centre, the elastic buffer under the north `lrx_` pins.*
 
 ![rct_top](doc/images/rct_top.png)
 
-*`rct_top` placed (run P5, before the partitions were resized); the strip is
-now 560.2 x 112 um.*
+*`rct_top` after global route (run R6): 560.2 x 112 um, the ingress and four
+banks as hardened blocks, the egress in the east region, the clock trunk in
+the south channel.*
 
-**Status: not signed off.** Both partitions have been taken to GDS and
-through `signoff run`, which gives SIGNOFF OPEN for each: every check that
-fails stands in `signoff/pending` with its figure. The top has been placed
-and treed but not routed: its clock tree misses the plan by far, and its
-global route had not finished after 45 minutes (run R4). The RTL is frozen at commit bcdb1ed.
+**Status: not signed off.** `rct_bank` (run R9) passes every check that
+`signoff run` makes. `rct_ingress` (run R8) misses shift-mode removal and
+hold at its ports, clock-pin slew and, by 0.5 ps, signal slew at six pins;
+each miss stands in `signoff/pending` with its figure. The top has its
+scripted clock trunk and a clean global route (run R6) on the partitions'
+earlier views (runs R2 and R3); its detailed route had not finished at
+landing, so it has no GDS and no sign-off run, and flat timing has not run.
+The RTL is frozen at commit bcdb1ed.
 
 ## Targets and results
 
@@ -37,27 +41,28 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R2 |
-| Bench runs passing | 12 of 12 | 12 of 12 | R2, R3 |
+| Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R9 |
+| Bench runs passing | 12 of 12 | 12 of 12 | R8, R9 |
 | Mutants, all / control, at the top | 26 of 30 / 14 of 20 | 28 / 17 | bench of 096563f |
 | Mutants at `rct_ingress` / `rct_bank` | 26 of 30 / 14 of 20 | 26 / 18; 29 / 16 | 096563f |
-| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R2, R3 |
-| Setup slack, SS, `rct_bank` / `rct_ingress` | 0 or more | +16.3 ps / +17.9 ps | R2, R3 |
-| Hold slack, FF func, `rct_bank` / `rct_ingress` | 0 or more | +5.5 ps / +2.9 ps | R2, R3 |
-| Shift-mode removal and hold, `rct_ingress` | 0 or more | -79.2 ps removal, -15.0 ps hold | R3 |
-| Utilization, bank / ingress (routed) | 52% / 55% | 54.5% / 58.3% | R2, R3 |
-| Hold-buffer area, bank / ingress / top after its tree | under 10% | 10.2% / 3.0% / 4.2% (repair stopped at its limit) | `make metrics` on R2, R3; R4 tree report |
-| SLVT share, bank / ingress / top | at most 32% | 4.2% / 2.9% / 6.9% (top after its tree) | `make metrics`; R4 tree report |
-| Published partition latency at SS | inside one 70 ps window | bank 254.7 to 312.9 ps, ingress 187.6 to 227.4 ps | views of R2, R3 |
-| Static IR drop, bank / ingress | 0.5% each | 0.85% / 1.0% | R2, R3 |
-| Clock-pin slew at TT | 60 ps | 82.4 ps bank, 66.2 ps ingress | R2, R3 |
-| DRC markers judged (V1.S.3) | 0 | 33 bank, 57 ingress | R2, R3 |
-| LVS, routing, placement, grid, equivalence, gate-level simulation | pass | pass at both partitions | R2, R3 |
-| Scan shift, every chain | pass | bank 3 chains, ingress 3 chains pass on routed netlists; top not run (not routed) | `make scan-sim` |
+| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R8, R9 |
+| Setup slack, SS, `rct_bank` / `rct_ingress` | 0 or more | +11.5 ps / +34.8 ps | R9, R8 |
+| Hold slack, FF func, `rct_bank` / `rct_ingress` | 0 or more | +9.0 ps / +4.8 ps | R9, R8 |
+| Shift-mode removal and hold, `rct_ingress` | 0 or more | -84.3 ps removal, -10.3 ps hold (R8); the ECO on R3 (R5b) met removal and left one hold endpoint at -14.7 ps | R8, R5b |
+| Utilization, bank / ingress (routed) | 52% / 55% | 54.5% / 56.2% | R9, R8 |
+| Hold-buffer area, bank / ingress / top after its tree | under 10% | 9.92% / 3.2% / 4.1% (top's repair stopped at its limit) | tree reports of R9, R8, R6 |
+| SLVT share, bank / ingress / top | at most 32% | 4.1% / 2.8% / 3.9% | tree reports of R9, R8, R6 |
+| Published partition latency at SS | inside one 70 ps window | bank 261.2 to 314.8 ps (R9), ingress 190.5 to 236.2 ps (R8) | views |
+| Top trunk, entries at SS | one window | 583.1 to 606.8 ps (placement estimate) | R6 |
+| Static IR drop, bank / ingress | 0.5% each | 0.26% / 0.44% | R9, R8 |
+| Clock-pin slew at TT | 60 ps | bank met; ingress 97.7 ps on 12 pins | R9, R8 |
+| DRC markers judged | 0 | 0 bank, 0 ingress | R9, R8 |
+| LVS, routing, placement, grid, equivalence, gate-level simulation | pass | pass at both partitions | R9, R8 |
+| Scan shift, every chain | pass | bank 3 chains, ingress 3 chains pass on routed netlists of R2 and R3; top not run (not routed) | `make scan-sim` |
 | Four-state reset simulation | no X | pass | `make reset-x` |
-| Top level, clock tree | insertion 595 ps, skew 100 ps | about 900 ps insertion, setup -242.6 ps, hold -1,043 ps after the tree; not routed | R4 |
+| Top level, clock insertion 595 ps | met | not met: bank registers up to about 642 ps at SS on the placement estimate | R6 |
 | Flat timing, skew 100 ps, insertion 595 / 714 ps | met | not run: needs the routed top | `make flat` |
-| SIGNOFF PASS at every level | required | not reached: bank and ingress OPEN (every failure pending), top not run | R2, R3 |
+| SIGNOFF PASS at every level | required | `rct_bank`: every check passes (R9); `rct_ingress`: FAIL as run, because the pending list still held the old grid's rows (drop, V1.S.3), which R8 no longer fails; every check it fails now has a pending row; top not run | R9, R8 |
 
 ## Building and testing
 
@@ -72,8 +77,8 @@ The test command is:
 It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
 and `signoff run --early` at every level. `.ci/run` installs what it needs and
-calls it. From a clean clone of commit 62736fc, at `THREADS=3`, it passed
-all 11 steps in about 20 minutes.
+calls it. From a clean clone of commit 7831252, at `THREADS=3` beside other
+runs, it passed all 11 steps in about 25 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level and then the project's own checks, and fails if
@@ -106,7 +111,7 @@ Other targets:
 
 `build/` holds every result and can be deleted; each stage reruns when the
 content of its inputs or its thread count changes. The flow is pinned at the
-thread counts of the runs (`THREADS=5` for the bank, 5 for the ingress, 8 for
+thread counts of the runs (`THREADS=4` for the bank and the ingress, 6 for
 the top).
 
 ## Documents
@@ -120,26 +125,26 @@ the top).
 
 ## Open items
 
-- The top's clock tree: the tree builder cannot build the planned trunk along
-  the south channel, so every core sink arrives after about 900 ps and the
-  `clk_csr` registers 635 ps after the core ones (run R4). The trunk is to be
-  placed by script, as the specification's clock-tree plan describes. Until
-  then the top is not routed, has no GDS and no sign-off run, and flat
-  timing, flat skew and insertion, and the top's scan simulation cannot run.
-- Both partitions' grids: the M5 and M6 straps are at a 5.4 um pitch where
-  the specification plans 2.16 and 4.32 um. The static drop is 0.85% (bank)
-  and 1.0% (ingress) against 0.5%, and the V1.S.3 markers stand under the
-  VSS M5 straps. Both need a new floorplan of the partitions and the top.
-- Clock-pin slew at TT is over 60 ps on 52 bank and 4 ingress clock pins;
-  the leaves need fewer sinks.
-- The bank's hold-buffer area is 10.2% against under 10%.
-- The ingress's shift-mode port hold and `link_rst_n` removal, which the
-  flow does not repair because it works in `func`. The ECO stage
-  `make ingress-eco` (`flow/lib/eco.tcl`) repairs hold in `shift` on the
-  routed ingress into `build/rct_ingress_eco`, signed off by
-  `signoff/rct_ingress_eco.toml` with a `[frozen]` table; its first run
-  (R5) added 282 buffers, and its detailed route stopped on DRT-1231 (no
-  access point on two untouched scan pins), so it has no sign-off result.
+- The top: detailed route of run R6 had not finished at landing (second
+  optimization iteration, 24 minutes an iteration at 6 threads), so the top
+  has no GDS, no sign-off run, no flat timing, flat skew or insertion and
+  no scan simulation. R6 reads the views of runs R2 and R3, not those of the
+  re-gridded partitions (R8, R9), and must be run again on them.
+- Core insertion: the last bank's pin lies 470 um of trunk from the clock
+  pin (about 0.55 ps/um at SS) and the bank's tree reaches 315 ps, so the
+  595 ps limit cannot be met on this floorplan (trials T1 to T3, run R6).
+- The top's hold: the flow leaves `scan_en` free, so the chain's links
+  between `clk_core` and `clk_csr` registers are timed against the divided
+  clock, and hold repair spent its budget there (-375 ps, flow only); the
+  `lrx_` inputs into the ingress pins then stayed at -115 ps at SS (R6).
+  A hold false path through every scan data pin doubled the timing time and
+  was dropped; a narrower one, on the few links that change clock, is next.
+- The cross-strip scan ports miss their `func` budget (`scan_in[9]` to the
+  last bank, -96 ps at SS, R6).
+- The ingress: shift-mode removal and hold (the ECO on R8 was still routing
+  at landing), clock-pin slew (to be rerun with the bank's leaf upsizing),
+  signal slew 0.5 ps over at six pins (the bank's slew margin at global
+  route came after R8).
 - The chain lengths are unbalanced (the ingress link chain holds 4,957 flops
   and the top's own 6,019, against 787 to 789 in a bank).
 - Design review rows B5 and B6 (counter-only and link-reset corner cases).
