@@ -60,8 +60,9 @@ limit.
   +26.9 ps at SS; skew 53.7 ps.
 - Static drop 0.26% at the worst rail; no DRC marker; clock slew within
   60 ps at TT.
-- Hold-buffer area 9.92% after the tree (3,144 buffers); utilization 54.5%;
-  power 65.2 mW.
+- Hold-buffer area 9.92% after the tree (3,144 buffers), and 10.04% on the
+  routed bank (3,197 hold cells, ``make metrics``), against under 10%;
+  utilization 54.5%; power 65.2 mW.
 - Published latency at SS 261.2 to 314.8 ps (54 ps wide).
 
 The ingress was not rerun with these changes in this session; its ECO for

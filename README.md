@@ -26,7 +26,8 @@ banks as hardened blocks, the egress in the east region, the clock trunk in
 the south channel.*
 
 **Status: not signed off.** `rct_bank` (run R9) passes every check that
-`signoff run` makes. `rct_ingress` (run R8) misses shift-mode removal and
+`signoff run` makes; the project's own hold-buffer count reads 10.04% of its
+cell area on the routed bank, against under 10%. `rct_ingress` (run R8) misses shift-mode removal and
 hold at its ports, clock-pin slew and, by 0.5 ps, signal slew at six pins;
 each miss stands in `signoff/pending` with its figure. The top has its
 scripted clock trunk and a clean global route (run R6) on the partitions'
@@ -49,9 +50,9 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Setup slack, SS, `rct_bank` / `rct_ingress` | 0 or more | +11.5 ps / +34.8 ps | R9, R8 |
 | Hold slack, FF func, `rct_bank` / `rct_ingress` | 0 or more | +9.0 ps / +4.8 ps | R9, R8 |
 | Shift-mode removal and hold, `rct_ingress` | 0 or more | -84.3 ps removal, -10.3 ps hold (R8); the ECO on R3 (R5b) met removal and left one hold endpoint at -14.7 ps | R8, R5b |
-| Utilization, bank / ingress (routed) | 52% / 55% | 54.5% / 56.2% | R9, R8 |
-| Hold-buffer area, bank / ingress / top after its tree | under 10% | 9.92% / 3.2% / 4.1% (top's repair stopped at its limit) | tree reports of R9, R8, R6 |
-| SLVT share, bank / ingress / top | at most 32% | 4.1% / 2.8% / 3.9% | tree reports of R9, R8, R6 |
+| Utilization, bank / ingress (routed) | 52% / 55% | 54.47% / 56.19% | `make metrics` on R9, R8 |
+| Hold-buffer area, bank / ingress / top / total | under 10% | 10.04% (9.92% at the tree) / 3.25% / 4.14% (repair stopped at its limit) / 6.84% | `make metrics` on R9, R8 and R6's global-routed top |
+| SLVT share, bank / ingress / top / total | at most 32% | 4.24% / 2.84% / 3.89% / 3.81% | `make metrics` on R9, R8, R6 |
 | Published partition latency at SS | inside one 70 ps window | bank 261.2 to 314.8 ps (R9), ingress 190.5 to 236.2 ps (R8) | views |
 | Top trunk, entries at SS | one window | 583.1 to 606.8 ps (placement estimate) | R6 |
 | Static IR drop, bank / ingress | 0.5% each | 0.26% / 0.44% | R9, R8 |
