@@ -54,8 +54,9 @@ limit.
 - Every check that sign-off judges passed; the run's verdict was FAIL only
   because the pending rows of R2 (drop, V1.S.3, clock slew) no longer
   matched a failure, and sign-off asks for such rows to go. They were taken
-  out and the run repeated with ``--record`` (its verdict is in
-  ``runs/signoff.csv`` and the README).
+  out and the run repeated with ``--record``: SIGNOFF PASS, 26 checks
+  passed, ``lock`` not applicable because that checkout has no locked
+  files to compare beside it (``runs/signoff.csv``).
 - Setup +11.5 ps at SS, +120.8 ps at FF; hold +9.0 ps at FF; shift hold
   +26.9 ps at SS; skew 53.7 ps.
 - Static drop 0.26% at the worst rail; no DRC marker; clock slew within

@@ -38,7 +38,7 @@ T3      --          rct_top      clock tree (trial)   --         --           --
 R6      53e2b26     rct_top      global route         -96.0      --           -375.5     0         --     trunk: entries 583 to 607 ps at SS, 101 pads; detailed route unfinished at landing (record P6)
 R7      cfc772c     rct_bank     sign-off             -12.1      -12.1        +7.5       0         0      planned grid: drop 0.37%, no DRC marker; smaller leaves: clock slew 86 ps (record R7-R9)
 R8      cfc772c     rct_ingress  sign-off             +34.8      0            -84.3      0         0      planned grid: drop 0.44%, no DRC marker; shift removal as R3, clock slew 97.7 ps
-R9      7831252     rct_bank     sign-off             +11.5      0            +9.0       0         0      default leaves, tree buffers upsized, slew margin: every check passes
+R9      7831252     rct_bank     sign-off             +11.5      0            +9.0       0         0      default leaves, tree buffers upsized, slew margin: SIGNOFF PASS (lock not applicable there)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named

@@ -2,34 +2,34 @@ name,figure,value
 rct_bank,bench_beats_per_kcycle,1000
 rct_bank,bench_power_from_ns,6274
 rct_bank,bench_power_to_ns,10861
-rct_bank,cell_area_um2,2250.38
+rct_bank,cell_area_um2,2251.14
 rct_bank,core_area_um2,8388.63
 rct_bank,die_area_um2,8600
 rct_bank,excepted_endpoints,0
 rct_bank,exceptions,2
-rct_bank,hold_slack_ns,0.005538
+rct_bank,hold_slack_ns,0.008976
 rct_bank,period_ns,1.111
-rct_bank,power_mw,64.9606
-rct_bank,setup_slack_ns,0.016318
+rct_bank,power_mw,65.1722
+rct_bank,setup_slack_ns,0.011501
 rct_bank,synth_cells,10900
 rct_bank,timed_endpoints,12010
-rct_bank,wire_length_um,153047
+rct_bank,wire_length_um,161841
 rct_ingress,bench_beats_per_kcycle,1000
 rct_ingress,bench_power_from_ns,6274
 rct_ingress,bench_power_to_ns,10861
-rct_ingress,cell_area_um2,5536.07
+rct_ingress,cell_area_um2,5320.59
 rct_ingress,core_area_um2,9968.17
 rct_ingress,die_area_um2,10200
 rct_ingress,excepted_endpoints,1214
 rct_ingress,exceptions,14
-rct_ingress,hold_slack_ns,-0.079188
+rct_ingress,hold_slack_ns,-0.084276
 rct_ingress,max_delays_ns,1.111
 rct_ingress,period_ns,1.111
-rct_ingress,power_mw,22.3195
-rct_ingress,setup_slack_ns,0.017878
+rct_ingress,power_mw,21.0486
+rct_ingress,setup_slack_ns,0.034787
 rct_ingress,synth_cells,24835
 rct_ingress,timed_endpoints,34450
-rct_ingress,wire_length_um,195128
+rct_ingress,wire_length_um,192492
 rct_ingress-eco,bench_beats_per_kcycle,1000
 rct_ingress-eco,bench_power_from_ns,6274
 rct_ingress-eco,bench_power_to_ns,10861

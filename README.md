@@ -25,9 +25,10 @@ centre, the elastic buffer under the north `lrx_` pins.*
 banks as hardened blocks, the egress in the east region, the clock trunk in
 the south channel.*
 
-**Status: not signed off.** `rct_bank` (run R9) passes every check that
-`signoff run` makes; the project's own hold-buffer count reads 10.04% of its
-cell area on the routed bank, against under 10%. `rct_ingress` (run R8) misses shift-mode removal and
+**Status: not signed off.** `rct_bank` (run R9) gives SIGNOFF PASS, in a
+separate checkout where the `lock` check had nothing to compare and was not
+applicable; the project's own hold-buffer count reads 10.04% of its cell
+area on the routed bank, against under 10%. `rct_ingress` (run R8) misses shift-mode removal and
 hold at its ports, clock-pin slew and, by 0.5 ps, signal slew at six pins;
 each miss stands in `signoff/pending` with its figure. The top has its
 scripted clock trunk and a clean global route (run R6) on the partitions'
@@ -63,7 +64,7 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Four-state reset simulation | no X | pass | `make reset-x` |
 | Top level, clock insertion 595 ps | met | not met: bank registers up to about 642 ps at SS on the placement estimate | R6 |
 | Flat timing, skew 100 ps, insertion 595 / 714 ps | met | not run: needs the routed top | `make flat` |
-| SIGNOFF PASS at every level | required | `rct_bank`: every check passes (R9); `rct_ingress`: FAIL as run, because the pending list still held the old grid's rows (drop, V1.S.3), which R8 no longer fails; every check it fails now has a pending row; top not run | R9, R8 |
+| SIGNOFF PASS at every level | required | `rct_bank`: SIGNOFF PASS (R9, `lock` not applicable in that checkout); `rct_ingress`: FAIL as run, because the pending list still held the old grid's rows (drop, V1.S.3), which R8 no longer fails; every check it fails now has a pending row; top not run | R9, R8 |
 
 ## Building and testing
 
