@@ -24,6 +24,7 @@ switch $stage {
     if {[info exists trunk_port]} {
       # The top: its trunk placed by script, the builder on the tap nets only
       set tree_nets [build_trunk]
+      lappend ::trunk_report {*}[trunk_free_tree_nets $tree_nets]
       clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
         -sink_clustering_enable -clk_nets [join [lmap net $tree_nets {$net getName}] " "] {*}$clock_tree_options
       propagate_clocks

@@ -6,7 +6,9 @@
 # front of D that selects scan_in while scan_en is high. The reset pins stay
 # functional, because scan_mode takes every partition reset from the pin and
 # the tester holds it released. Synchronizer stages stay out of the chains,
-# since a mux ahead of a first stage would give it a second source.
+# since a mux ahead of a first stage would give it a second source. A level
+# may name more registers to leave out (scan_exclude, glob patterns), such as
+# a clock divider, whose output is a clock and which scan_mode bypasses.
 
 proc scan_skip_list {} {
   set file $::build/1_synth_synchronizers.txt
@@ -23,6 +25,15 @@ proc scan_skip_list {} {
     close $channel
   }
   return $names
+}
+
+proc scan_excluded {name} {
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc scan_master {name} {
@@ -76,6 +87,11 @@ proc scan_swap {} {
       continue
     }
     if {[string map {\\ ""} $name] in $skip} {
+      incr skipped
+      continue
+    }
+    if {[info exists ::scan_exclude] && [scan_excluded [string map {\\ ""} $name]]} {
+      puts "scan: $name left out (scan_exclude)"
       incr skipped
       continue
     }

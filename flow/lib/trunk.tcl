@@ -313,6 +313,41 @@ proc build_trunk {} {
   return $tree_nets
 }
 
+# The tree builder skips a listed net that already drives one of the cells
+# in its buffer list (CTS-0105), such as the port buffer that repair put on
+# csr_aclk behind the clock mux: run R6 left the 146 clk_csr registers on one
+# net without a tree. Such a load takes a buffer cell outside that list, and
+# a listed net that still drives one stops the stage.
+proc trunk_free_tree_nets {tree_nets} {
+  set listed [concat $::clock_buffers [list $::clock_root_buffer]]
+  set report {}
+  foreach pass {swap check} {
+    set found {}
+    foreach net $tree_nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $listed} {
+          lappend found [list $inst $net]
+        }
+      }
+    }
+    foreach item $found {
+      lassign $item inst net
+      if {$pass eq "check"} {
+        error "trunk: [$net getName] still drives [$inst getName], which the tree builder takes for its own"
+      }
+      set cells [get_cells -quiet [$inst getName]]
+      if {[llength $cells] != 1} {
+        error "trunk: load [$inst getName] of [$net getName] not found"
+      }
+      set old [[$inst getMaster] getName]
+      replace_cell $cells $::trunk_load_buffer
+      lappend report "trunk: [$inst getName] on [$net getName] from $old to $::trunk_load_buffer"
+    }
+  }
+  return $report
+}
+
 # -----------------------------------------------------------------------------
 # Balance
 # -----------------------------------------------------------------------------
@@ -376,6 +411,25 @@ proc trunk_entries {port} {
       continue
     }
     set pins [dict get $::trunk_pins $key]
+    if {$group eq "divider"} {
+      # The divider's pads go behind the clock mux, on the clk_csr root: its
+      # register then stays at the root, and so does the source latency of
+      # the generated clock, which a session with several corners takes from
+      # the slow one at the fast one as well (judged at SS, the pads would
+      # make clk_csr some 130 ps late at FF in the flow's own hold repair)
+      set mux [$block findInst [lindex [lindex $::clock_muxes 0] 0]]
+      set loads {}
+      foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      if {![llength $loads]} {
+        error "trunk: the clock mux drives no load"
+      }
+      lappend entries [list $group $loads [group_mean_ps $pins]]
+      continue
+    }
     lappend entries [list $group [list [sta::find_pin [$inst getName]/[[$in getMTerm] getName]]] \
       [group_mean_ps $pins]]
   }

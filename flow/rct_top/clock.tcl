@@ -47,6 +47,9 @@ set trunk_tolerance_ps 8.0
 set trunk_pad_buffers  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_pad_max      6
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# A tap net's load that is a cell of that list (the csr_aclk port buffer)
+# takes this cell instead, so that the builder does not skip the net
+set trunk_load_buffer    BUFx6f_ASAP7_75t_L
 
 # Global route: signal layers kept a quarter free for the detailed router,
 # and more of M2 and M3, where the first bank route left most of its

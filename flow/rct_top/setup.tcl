@@ -51,6 +51,11 @@ set supply_pin_layer M9
 set scan_chains [list \
   [dict create name top clock {clk_core u_clkrst.u_clk_mux.u_mux/Y} in scan_in\[15\] out scan_out\[15\]] \
 ]
+# The clk_csr divider stays out of the chain: its output is the clock that
+# scan_mode bypasses, and its own clock comes off the root's net, some 400 ps
+# ahead of the next chain flop, which broke that link's hold by 375 ps at SS
+# (run R6, one corner read alone)
+set scan_exclude {u_clkrst.csr_divided*}
 
 # Placement
 set place_density   0.60
