@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # flow.mk : implementation targets per level and stage
 # -----------------------------------------------------------------------------
-# Stages: synth floorplan scan gpl repair dpl cts grt drt final gds, and views
+# Stages: synth floorplan scan gpl repair dpl cts shift grt drt final gds, and views
 # for the partitions.
 # Each stage reruns only when the content of its inputs changes (flow/lib/stage.sh).
 
@@ -76,9 +76,15 @@ $(2)-cts: $(2)-dpl
 	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc \
 	  -- $(OPENROAD) $(FLOW_LIB)/route.tcl
 
-$(2)-grt: $(2)-cts
-	@$(call flow_env,$(1),$(3),$(4)) FLOW_STAGE=grt $(FLOW_STAGE) $(3) grt \
+$(2)-shift: $(2)-cts
+	@$(call flow_env,$(1),$(3),$(4)) FLOW_STAGE=shift $(FLOW_STAGE) $(3) shift \
 	  $(3)/stamps/cts.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/route.tcl \
+	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc \
+	  -- $(OPENROAD) $(FLOW_LIB)/route.tcl
+
+$(2)-grt: $(2)-shift
+	@$(call flow_env,$(1),$(3),$(4)) FLOW_STAGE=grt $(FLOW_STAGE) $(3) grt \
+	  $(3)/stamps/shift.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/route.tcl \
 	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc \
 	  -- $(OPENROAD) $(FLOW_LIB)/route.tcl
 
@@ -121,7 +127,7 @@ $(2)-floorplan-check: $(2)-dpl
 	@grep '^floorplan' $(3)/logs/floorplan_check.log
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-gpl $(2)-repair $(2)-dpl $(2)-place \
-        $(2)-cts $(2)-grt $(2)-drt $(2)-final $(2)-gds $(2)-route \
+        $(2)-cts $(2)-shift $(2)-grt $(2)-drt $(2)-final $(2)-gds $(2)-route \
         $(2)-views $(2)-check $(2)-floorplan-check
 
 endef

@@ -95,9 +95,44 @@ switch $stage {
     puts [exec cat $build/reports/4_cts_hold_buffers.rpt]
   }
 
+  shift {
+    # Shift-mode hold repair, in a session of its own, for a level that sets
+    # shift_hold_margin_ps. The other stages read the functional constraints,
+    # where scan_en is free but the ports keep their functional budgets and
+    # the resets their asynchronous exceptions, so the shift-mode port and
+    # reset-removal paths get no repair there (run R8: removal -84.3 ps at
+    # link_rst_n, hold -10.3 ps at the lrx_data ports). Other levels go on
+    # from 4_cts.
+    if {[info exists shift_hold_margin_ps]} {
+      set ::SIGNOFF_MODE shift
+      set ::clock_tree_built 1
+      open_stage 4_cts
+      set_dont_use $kit_dont_use
+      set_propagated_clock [all_clocks]
+      estimate_parasitics -placement
+      report_stage 4_2_shift_before
+      set before_hold [instance_names]
+      if {[catch {repair_timing -hold -hold_margin $shift_hold_margin_ps \
+                    -max_utilization $repair_max_utilization \
+                    -max_buffer_percent $hold_max_buffer_percent} message]} {
+        puts "shift: hold repair stopped: $message"
+      }
+      lassign [added_area $before_hold] hold_count hold_area
+      puts [format "shift: %d hold cells, %.2f um2" $hold_count $hold_area]
+      detailed_placement
+      check_placement -verbose
+      estimate_parasitics -placement
+      save_stage 4_2_shift
+      report_stage 4_2_shift
+    } else {
+      puts "shift: $level repairs no shift-mode hold apart"
+    }
+  }
+
   grt {
-    # Global route and repair on its parasitics
-    open_stage 4_cts
+    # Global route and repair on its parasitics, from the shift-mode repair
+    # where the level has one
+    open_stage [expr {[info exists shift_hold_margin_ps] ? "4_2_shift" : "4_cts"}]
     set_dont_use $kit_dont_use
     propagate_clocks
     set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment

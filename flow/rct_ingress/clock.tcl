@@ -12,10 +12,13 @@ set station_skew_ps      30
 set clock_wire_layer     M5
 set clock_root_buffer    BUFx12f_ASAP7_75t_L
 
-# Leaves of the builder's default size (up to 20 sinks over 50 um) left
-# clock pins over the 60 ps slew limit at TT (4 pins at 66.2 ps, run R3): leaves of at most 12
-# sinks over 30 um
-set clock_tree_options {-sink_clustering_size 12 -sink_clustering_max_diameter 30}
+# The builder's default leaves, with the tree buffers upsized until their
+# loads' slew at SS is under 70 ps, as in the bank (run R9: 58.8 ps at TT).
+# Leaves of at most 12 sinks over 30 um left 12 clock pins at 97.7 ps at TT
+# (run R8), and default leaves without upsizing 4 pins at 66.2 ps (run R3).
+set clock_tree_options {}
+set clock_leaf_slew_ps 70
+set clock_upsize_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_balance      1
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
@@ -38,3 +41,7 @@ set hold_max_buffer_percent 40
 
 # Clock muxes behind a divider register: none here
 set clock_muxes {}
+
+# Repair at global route keeps signal slew a fifth under the Liberty limit:
+# routed, 6 elastic-buffer D pins read 320.5 ps against 320 ps at SS (run R8)
+set repair_slew_margin_pct 20

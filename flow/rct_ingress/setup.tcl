@@ -41,6 +41,11 @@ set scan_chains [list \
 set place_density   0.65
 set setup_margin_ps 10
 set hold_margin_ps  10
+# Shift-mode hold repair after the tree (stage shift): the tester's ports
+# have no minimum delay, and the link reset reaches every register through
+# the scan bypass. At 5 ps in an ECO, one port path still missed by 14.7 ps
+# at sign-off (run R5b).
+set shift_hold_margin_ps 25
 
 # Repeaters at least every 100 um, as the top's cross-strip nets need
 set repair_max_wire_um 100
