@@ -61,6 +61,11 @@ set scan_exclude {u_clkrst.csr_divided*}
 set place_density   0.60
 set setup_margin_ps 10
 set hold_margin_ps  10
+# Shift-mode hold repair after the tree (stage shift): the tester's ports,
+# scan ports and resets have no minimum delay in shift, and the resets reach
+# every register through the scan bypass; the functional constraints leave
+# those paths unrepaired (the ingress alone: removal -84.3 ps, run R8)
+set shift_hold_margin_ps 25
 
 # Repeaters at least every 100 um, as the top's cross-strip nets need
 set repair_max_wire_um 100
