@@ -119,12 +119,29 @@ set link_scan_inputs  [get_ports {scan_in[14]}]
 set link_scan_outputs [get_ports {scan_out[14]}]
 
 if {$mode eq "shift"} {
-  # Tester: every data port 3.0 ns from the clock at 100 MHz
-  set data_outputs [concat $link_outputs $dma_outputs $csr_outputs $core_scan_outputs $link_scan_outputs]
-  set_input_delay  {*}$core_outside -max 3000 [all_inputs -no_clocks]
-  set_input_delay  {*}$core_outside -min 0    [all_inputs -no_clocks]
-  set_output_delay {*}$core_outside -max 3000 $data_outputs
-  set_output_delay {*}$core_outside -min 0    $data_outputs
+  # Tester: every data port 3.0 ns from the clock at 100 MHz, the link ports
+  # and the link chain's scan ports from clk_link, the rest from clk_core.
+  # Timed from clk_core, the link outputs took eleven shift hold buffers
+  # each, which cost lrx_ready 258 ps of functional setup (run R10).
+  set link_names {}
+  foreach port [concat $link_inputs $link_scan_inputs] {
+    lappend link_names [get_full_name $port]
+  }
+  set core_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $link_names} {
+      lappend core_inputs $port
+    }
+  }
+  set core_outputs [concat $dma_outputs $csr_outputs $core_scan_outputs]
+  set_input_delay  {*}$core_outside -max 3000 $core_inputs
+  set_input_delay  {*}$core_outside -min 0    $core_inputs
+  set_output_delay {*}$core_outside -max 3000 $core_outputs
+  set_output_delay {*}$core_outside -min 0    $core_outputs
+  set_input_delay  {*}$link_outside -max 3000 [concat $link_inputs $link_scan_inputs]
+  set_input_delay  {*}$link_outside -min 0    [concat $link_inputs $link_scan_inputs]
+  set_output_delay {*}$link_outside -max 3000 [concat $link_outputs $link_scan_outputs]
+  set_output_delay {*}$link_outside -min 0    [concat $link_outputs $link_scan_outputs]
 } else {
   set_input_delay  {*}$link_outside -max 510 $link_inputs
   set_input_delay  {*}$link_outside -min 0   $link_inputs

@@ -663,11 +663,16 @@ core registers (run R4). The top's trunk is therefore placed by script
   nearest node, and the clock gates of a region apart, moved first to the
   centre of the registers they clock. The divider register and the clock
   mux's test input take a tap on the root's net. The tree builder then
-  builds trees below the tap nets, the gated nets and ``clk_csr`` only.
+  builds trees below the tap nets, the gated nets and ``clk_csr`` only. A
+  tap net that drives a cell of the builder's buffer list is skipped by the
+  builder, which left the 146 ``clk_csr`` registers of run R6 on one net
+  behind the ``csr_aclk`` port buffer; that buffer is now a BUFx6f.
 - Each entry (a partition's pin plus its published mean, or a tap's
   registers' mean) is padded with buffers, one at a time and each the
   slowest of four cells that does not overshoot, up to the latest core
-  entry of the first round.
+  entry of the first round. The divider's pads go behind the test mux, on
+  the ``clk_csr`` root, so that the divider register stays at the root and
+  ``csr_aclk`` and the ``clk_csr`` registers move together (run R10).
 
 A stage takes about 0.55 ps/um at SS, so the last bank's pin, 470 um of
 trunk from the clock pin, comes at about 300 ps, and with the bank's own
@@ -710,6 +715,17 @@ the mean arrival, its clock-to-output and the path to the pin.
 The AXI4-Lite budgets count from ``csr_aclk`` at its pin, because the
 AXI4-Lite master runs on that forwarded clock. The published latency figures
 come from the signed-off layout at each corner and are not yet measured.
+
+In ``shift`` the link ports and the link chain's scan ports (``scan_in[14]``,
+``scan_out[14]``) count from ``clk_link``, the other ports from ``clk_core``.
+Counted from ``clk_core``, the link outputs took eleven shift hold buffers
+each, which cost ``lrx_ready`` 258 ps of functional setup (run R10).
+
+With the partitions read as timing models, as at the top, ``clk_link`` reaches
+no register of the top itself, so ``at_mean_arrival`` gives the clock's edge at
+the pin and the ``lrx_`` inputs must cover the ingress's own tree latency in
+hold: about 110 ps at FF on some 330 ports, repaired with buffers ahead of
+the ingress pins (run R10).
 
 9.2 Partition budgets
 ---------------------
@@ -954,7 +970,10 @@ Top bits             Instance         Chains
 ===================  ===============  ======================================================
 
 No chain passes between clock trees without a lockup latch (``DLLx1``), and no
-chain ends on the first stage of a synchronizer. In ``scan_mode`` the test mux
+chain ends on the first stage of a synchronizer. The divider register is in no
+chain: its output is the clock that ``scan_mode`` bypasses, and its clock
+comes off the trunk's root, some 400 ps ahead of any chain neighbour (its
+link broke hold by 375 ps at SS in run R6). In ``scan_mode`` the test mux
 bypasses the divider so that ``clk_csr`` registers shift on ``clk_core``, the
 reset synchronizers pass the pin resets straight through, and the clock gates
 are enabled by their test input. In the RTL every ``scan_out`` is tied low and

@@ -135,6 +135,48 @@ switch $stage {
     open_stage [expr {[info exists shift_hold_margin_ps] ? "4_2_shift" : "4_cts"}]
     set_dont_use $kit_dont_use
     propagate_clocks
+
+    # A level may repair hold once more before routing, with the paths that
+    # this session misjudges left out (grt_hold_skip: port patterns whose
+    # paths get no hold check here, and the reason in the level's clock.tcl)
+    if {[info exists grt_hold_skip]} {
+      estimate_parasitics -placement
+      set inputs {}
+      set outputs {}
+      foreach pattern $grt_hold_skip {
+        foreach port [all_inputs] {
+          if {[string match $pattern [get_full_name $port]]} {
+            lappend inputs $port
+          }
+        }
+        foreach port [all_outputs] {
+          if {[string match $pattern [get_full_name $port]]} {
+            lappend outputs $port
+          }
+        }
+      }
+      if {![llength $inputs] && ![llength $outputs]} {
+        error "grt: grt_hold_skip matches no port"
+      }
+      if {[llength $inputs]} {
+        set_false_path -hold -from $inputs
+      }
+      if {[llength $outputs]} {
+        set_false_path -hold -to $outputs
+      }
+      set before_hold [instance_names]
+      if {[catch {repair_timing -hold -hold_margin $hold_margin_ps \
+                    -max_utilization $repair_max_utilization \
+                    -max_buffer_percent $hold_max_buffer_percent} message]} {
+        puts "grt: hold repair stopped: $message"
+      }
+      lassign [added_area $before_hold] hold_count hold_area
+      puts [format "grt: %d hold cells before routing, %.2f um2" $hold_count $hold_area]
+      detailed_placement
+      report_stage 5_0_grt_hold
+      # The exceptions live in this session only: the database keeps no
+      # constraints, and the stages after this one read the SDC anew
+    }
     set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
     dict for {layer adjustment} $route_layer_extra {
       set_global_routing_layer_adjustment $layer $adjustment

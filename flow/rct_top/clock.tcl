@@ -68,6 +68,14 @@ set clock_pad_buffer     BUFx2_ASAP7_75t_L
 # Hold repair may add buffers up to this share of the instances
 set hold_max_buffer_percent 10
 
+# Hold repair once more ahead of global route, without the AXI4-Lite ports:
+# with both corners loaded, csr_aclk takes the slow corner's latency at the
+# fast one, so its port paths read -244 ps of hold at FF and took the tree
+# stage's repair budget (run R10: stopped at its limit with lrx_data at
+# -109 ps), while a session with FF alone read +178 ps on them. Sign-off
+# times those ports one corner at a time.
+set grt_hold_skip {csr_*}
+
 # No repair at global route: the router's incremental update stopped with
 # GRT-0228 (an edge's usage read 65535 at the last bank's south edge, by the
 # trunk taps) during setup repair (run R6 tree trial). Timing is repaired
