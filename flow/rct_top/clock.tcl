@@ -68,13 +68,15 @@ set clock_pad_buffer     BUFx2_ASAP7_75t_L
 # Hold repair may add buffers up to this share of the instances
 set hold_max_buffer_percent 10
 
-# Hold repair once more ahead of global route, without the AXI4-Lite ports:
-# with both corners loaded, csr_aclk takes the slow corner's latency at the
-# fast one, so its port paths read -244 ps of hold at FF and took the tree
-# stage's repair budget (run R10: stopped at its limit with lrx_data at
-# -109 ps), while a session with FF alone read +178 ps on them. Sign-off
-# times those ports one corner at a time.
-set grt_hold_skip {csr_*}
+# No hold repair ahead of global route (grt_hold_skip unset). The tree
+# stage's repair stopped at its limit on the AXI4-Lite ports, whose paths a
+# two-corner session reads at -244 ps at FF (csr_aclk takes the slow
+# corner's latency there) and a session with FF alone at +178 ps; the shift
+# stage then stopped at its limit on the lrx_data inputs (-109 ps at FF,
+# -61 ps left). A repair here with the csr_ ports left out put 1,354 more
+# buffers ahead of the lrx_ pins, which detailed placement could not place
+# (DPL-0036 on 128 cells, run R10). The lrx_ inputs need the ingress's own
+# tree latency in hold at the top; see the specification, section 9.1.
 
 # No repair at global route: the router's incremental update stopped with
 # GRT-0228 (an edge's usage read 65535 at the last bank's south edge, by the
