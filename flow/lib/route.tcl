@@ -10,6 +10,36 @@ source $root/flow/lib/trunk.tcl
 
 set stage $::env(FLOW_STAGE)
 
+# Hold checks off, in this session only, on the paths from and to the ports
+# that match the patterns: for a repair that must leave them to another
+# level or to sign-off. The database keeps no constraints.
+proc skip_port_hold {patterns} {
+  set inputs {}
+  set outputs {}
+  foreach pattern $patterns {
+    foreach port [all_inputs] {
+      if {[string match $pattern [get_full_name $port]]} {
+        lappend inputs $port
+      }
+    }
+    foreach port [all_outputs] {
+      if {[string match $pattern [get_full_name $port]]} {
+        lappend outputs $port
+      }
+    }
+  }
+  if {![llength $inputs] && ![llength $outputs]} {
+    error "skip_port_hold: $patterns match no port"
+  }
+  if {[llength $inputs]} {
+    set_false_path -hold -from $inputs
+  }
+  if {[llength $outputs]} {
+    set_false_path -hold -to $outputs
+  }
+  puts "hold repair leaves out [llength $inputs] inputs and [llength $outputs] outputs ($patterns)"
+}
+
 switch $stage {
 
   cts {
@@ -111,6 +141,9 @@ switch $stage {
       set_propagated_clock [all_clocks]
       estimate_parasitics -placement
       report_stage 4_2_shift_before
+      if {[info exists shift_hold_skip]} {
+        skip_port_hold $shift_hold_skip
+      }
       set before_hold [instance_names]
       if {[catch {repair_timing -hold -hold_margin $shift_hold_margin_ps \
                     -max_utilization $repair_max_utilization \
@@ -141,29 +174,7 @@ switch $stage {
     # paths get no hold check here, and the reason in the level's clock.tcl)
     if {[info exists grt_hold_skip]} {
       estimate_parasitics -placement
-      set inputs {}
-      set outputs {}
-      foreach pattern $grt_hold_skip {
-        foreach port [all_inputs] {
-          if {[string match $pattern [get_full_name $port]]} {
-            lappend inputs $port
-          }
-        }
-        foreach port [all_outputs] {
-          if {[string match $pattern [get_full_name $port]]} {
-            lappend outputs $port
-          }
-        }
-      }
-      if {![llength $inputs] && ![llength $outputs]} {
-        error "grt: grt_hold_skip matches no port"
-      }
-      if {[llength $inputs]} {
-        set_false_path -hold -from $inputs
-      }
-      if {[llength $outputs]} {
-        set_false_path -hold -to $outputs
-      }
+      skip_port_hold $grt_hold_skip
       set before_hold [instance_names]
       if {[catch {repair_timing -hold -hold_margin $hold_margin_ps \
                     -max_utilization $repair_max_utilization \

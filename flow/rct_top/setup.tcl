@@ -66,6 +66,12 @@ set hold_margin_ps  10
 # every register through the scan bypass; the functional constraints leave
 # those paths unrepaired (the ingress alone: removal -84.3 ps, run R8)
 set shift_hold_margin_ps 25
+# The shift repair leaves the lrx_ inputs out: they need the ingress's tree
+# latency in hold at the top in both modes (about 110 ps at FF, section 9.1
+# of the specification), and with them the repair stopped at its limit after
+# 2,416 buffers ahead of the lrx_ pins, where global route then overflowed
+# (GRT-0116, run R10)
+set shift_hold_skip {lrx_*}
 
 # Repeaters at least every 100 um, as the top's cross-strip nets need
 set repair_max_wire_um 100
