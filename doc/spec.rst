@@ -723,9 +723,14 @@ each, which cost ``lrx_ready`` 258 ps of functional setup (run R10).
 
 With the partitions read as timing models, as at the top, ``clk_link`` reaches
 no register of the top itself, so ``at_mean_arrival`` gives the clock's edge at
-the pin and the ``lrx_`` inputs must cover the ingress's own tree latency in
-hold: about 110 ps at FF on some 330 ports, repaired with buffers ahead of
-the ingress pins (run R10).
+the pin and the 291 ``lrx_`` inputs must cover the ingress's own tree latency
+in hold: about 110 ps at FF and 145 ps at SS. The channel between the
+``lrx_`` pins and the ingress has no room for that delay (run R10: 2,416
+buffers overflowed global route there; 1,685 delay cells could not be
+legalized), so the top's repair leaves those inputs out and they stay short
+of hold. The ingress has the room: its ``lrx_`` hold is to count from its
+clock pin instead of its registers' mean arrival, a tighter budget that puts
+the delay inside the partition.
 
 9.2 Partition budgets
 ---------------------

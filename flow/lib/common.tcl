@@ -77,6 +77,22 @@ proc routing_layers {} {
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
 
+# Hold repair with the kit's delay cells free; the dont-use list is whole
+# again afterwards. Returns the resizer's error, or "" when it finished.
+proc repair_hold {args} {
+  set cells {}
+  foreach pattern $::kit_hold_cells {
+    lappend cells {*}[get_lib_cells -quiet */$pattern]
+  }
+  if {![llength $cells]} {
+    error "repair_hold: no delay cell matches $::kit_hold_cells"
+  }
+  unset_dont_use $cells
+  set failed [catch {repair_timing -hold {*}$args} message]
+  set_dont_use $::kit_dont_use
+  return [expr {$failed ? $message : ""}]
+}
+
 proc open_stage {name {corners {}}} {
   read_timing_views $corners
   read_db $::build/$name.odb

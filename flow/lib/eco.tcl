@@ -31,7 +31,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization 90
+if {[set message [repair_hold -hold_margin $eco_hold_margin_ps -max_utilization 90]] ne ""} {
+  error "eco: hold repair failed: $message"
+}
 set added 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $before [$inst getName]]} {

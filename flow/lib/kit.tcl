@@ -72,6 +72,12 @@ set kit_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
 }
 
+# Delay cells that hold repair may use, though the list above bars every
+# *xp* cell: HB4xp67 gives about 36 ps at FF for 0.102 um2, BUFx2 about
+# 15 ps for 0.073 um2, and the resizer picks its hold buffer by delay over
+# area. A trial on run R9's bank tree put in HB4xp67 only.
+set kit_hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Fill: decaps first, then fillers down to the half site
 set kit_fill_cells {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L

@@ -104,9 +104,9 @@ switch $stage {
     set cells_before_hold [cell_area]
     # A hold repair that runs out of buffers leaves its misses for sign-off
     # to show; the stage goes on with what it inserted
-    if {[catch {repair_timing -hold -hold_margin $hold_margin_ps \
+    if {[set message [repair_hold -hold_margin $hold_margin_ps \
                   -max_utilization $repair_max_utilization \
-                  -max_buffer_percent $hold_max_buffer_percent} message]} {
+                  -max_buffer_percent $hold_max_buffer_percent]] ne ""} {
       puts "cts: hold repair stopped: $message"
     }
     lassign [added_area $before_hold] hold_count hold_area
@@ -145,9 +145,9 @@ switch $stage {
         skip_port_hold $shift_hold_skip
       }
       set before_hold [instance_names]
-      if {[catch {repair_timing -hold -hold_margin $shift_hold_margin_ps \
+      if {[set message [repair_hold -hold_margin $shift_hold_margin_ps \
                     -max_utilization $repair_max_utilization \
-                    -max_buffer_percent $hold_max_buffer_percent} message]} {
+                    -max_buffer_percent $hold_max_buffer_percent]] ne ""} {
         puts "shift: hold repair stopped: $message"
       }
       lassign [added_area $before_hold] hold_count hold_area
@@ -176,9 +176,9 @@ switch $stage {
       estimate_parasitics -placement
       skip_port_hold $grt_hold_skip
       set before_hold [instance_names]
-      if {[catch {repair_timing -hold -hold_margin $hold_margin_ps \
+      if {[set message [repair_hold -hold_margin $hold_margin_ps \
                     -max_utilization $repair_max_utilization \
-                    -max_buffer_percent $hold_max_buffer_percent} message]} {
+                    -max_buffer_percent $hold_max_buffer_percent]] ne ""} {
         puts "grt: hold repair stopped: $message"
       }
       lassign [added_area $before_hold] hold_count hold_area
@@ -205,9 +205,9 @@ switch $stage {
       repair_design -slew_margin $repair_slew_margin_pct
       repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 \
         -max_utilization $repair_max_utilization
-      if {[catch {repair_timing -hold -hold_margin $hold_margin_ps \
+      if {[set message [repair_hold -hold_margin $hold_margin_ps \
                     -max_utilization $repair_max_utilization \
-                    -max_buffer_percent $hold_max_buffer_percent} message]} {
+                    -max_buffer_percent $hold_max_buffer_percent]] ne ""} {
         puts "grt: hold repair stopped: $message"
       }
       detailed_placement

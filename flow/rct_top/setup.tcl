@@ -66,11 +66,13 @@ set hold_margin_ps  10
 # every register through the scan bypass; the functional constraints leave
 # those paths unrepaired (the ingress alone: removal -84.3 ps, run R8)
 set shift_hold_margin_ps 25
-# The shift repair leaves the lrx_ inputs out: they need the ingress's tree
-# latency in hold at the top in both modes (about 110 ps at FF, section 9.1
-# of the specification), and with them the repair stopped at its limit after
-# 2,416 buffers ahead of the lrx_ pins, where global route then overflowed
-# (GRT-0116, run R10)
+# The shift repair leaves the lrx_ inputs out. They need the ingress's tree
+# latency in hold at the top in both modes (about 110 ps at FF and 145 ps
+# at SS, section 9.1 of the specification), and the channel between the
+# lrx_ pins and the ingress has no room for it: with BUFx2 the repair
+# stopped at its limit after 2,416 buffers and global route overflowed
+# there (GRT-0116); with the kit's delay cells 1,685 cells went in and
+# detailed placement failed (DPL-0036), both in run R10.
 set shift_hold_skip {lrx_*}
 
 # Repeaters at least every 100 um, as the top's cross-strip nets need
