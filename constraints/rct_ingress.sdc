@@ -100,10 +100,35 @@ set link_test_inputs  [get_ports {scan_in[2]}]
 set link_test_outputs [get_ports {scan_out[2]}]
 
 if {$mode eq "shift"} {
-  set_input_delay  {*}$core_outside -max 3000 [all_inputs -no_clocks]
-  set_input_delay  {*}$core_outside -min 0    [all_inputs -no_clocks]
-  set_output_delay {*}$core_outside -max 3000 [all_outputs]
-  set_output_delay {*}$core_outside -min 0    [all_outputs]
+  # Tester: every port 3.0 ns from the clock, the link ports and the link
+  # chain's from clk_link, as at the top, the rest from clk_core. Timed
+  # from clk_core, scan_in[2] into the link chain's first flop missed hold
+  # by 16.6 ps at SS after routing (run R11), the clk_link tree at the gated
+  # entry being some 84 ps later than clk_core's mean.
+  set link_names {}
+  foreach port [concat $link_inputs $link_test_inputs $link_outputs $link_test_outputs] {
+    lappend link_names [get_full_name $port]
+  }
+  set core_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $link_names} {
+      lappend core_inputs $port
+    }
+  }
+  set core_outputs {}
+  foreach port [all_outputs] {
+    if {[get_full_name $port] ni $link_names} {
+      lappend core_outputs $port
+    }
+  }
+  set_input_delay  {*}$core_outside -max 3000 $core_inputs
+  set_input_delay  {*}$core_outside -min 0    $core_inputs
+  set_output_delay {*}$core_outside -max 3000 $core_outputs
+  set_output_delay {*}$core_outside -min 0    $core_outputs
+  set_input_delay  {*}$link_outside -max 3000 [concat $link_inputs $link_test_inputs]
+  set_input_delay  {*}$link_outside -min 0    [concat $link_inputs $link_test_inputs]
+  set_output_delay {*}$link_outside -max 3000 [concat $link_outputs $link_test_outputs]
+  set_output_delay {*}$link_outside -min 0    [concat $link_outputs $link_test_outputs]
 } else {
   set_input_delay  {*}$link_outside -max 550 $link_inputs
   set_input_delay  {*}$link_outside -min 0   $link_inputs
