@@ -182,3 +182,19 @@ ingress-eco: ingress-gds
 	  -- $(FLOW_LIB)/gds.sh
 
 .PHONY: ingress-eco
+
+# ECO on the routed bank: functional setup and hold repair
+BANK_ECO := build/rct_bank_eco
+
+bank-eco: bank-gds
+	@mkdir -p $(BANK_ECO) && cp build/rct_bank/1_synth.v $(BANK_ECO)/
+	@$(call flow_env,rct_bank,$(BANK_ECO),) ECO_SOURCE=$(CURDIR)/build/rct_bank \
+	  $(FLOW_STAGE) $(BANK_ECO) eco \
+	  build/rct_bank/stamps/gds.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco.tcl \
+	  flow/rct_bank/setup.tcl flow/rct_bank/eco.tcl constraints/rct_bank.sdc \
+	  -- $(OPENROAD) $(FLOW_LIB)/eco.tcl
+	@$(call flow_env,rct_bank,$(BANK_ECO),) $(FLOW_STAGE) $(BANK_ECO) gds \
+	  $(BANK_ECO)/stamps/eco.sha $(FLOW_LIB)/gds.sh scripts/gds.py \
+	  -- $(FLOW_LIB)/gds.sh
+
+.PHONY: bank-eco

@@ -1,9 +1,10 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : shift-mode hold repair on a routed database
+# eco.tcl : timing repair on a routed database
 # -----------------------------------------------------------------------------
-# The flow repairs hold with the functional constraints only. This stage
-# reads the routed database with the shift-mode constraints and its own
-# extraction, repairs hold there, and routes only what changed.
+# Reads the routed database in one mode (eco_mode: shift, the default, or
+# func) with its own extraction, repairs what the level's eco.tcl names
+# (eco_repairs: setup and hold, in that order; hold alone by default), and
+# routes only what changed.
 
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
 source $root/flow/$level/eco.tcl
@@ -12,7 +13,13 @@ set source_build $::env(ECO_SOURCE)
 read_timing_views
 read_db $source_build/$eco_start_stage.odb
 routing_layers
-set ::SIGNOFF_MODE shift
+if {![info exists eco_mode]} {
+  set eco_mode shift
+}
+if {![info exists eco_repairs]} {
+  set eco_repairs {hold}
+}
+set ::SIGNOFF_MODE $eco_mode
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -31,8 +38,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-if {[set message [repair_hold -hold_margin $eco_hold_margin_ps -max_utilization 90]] ne ""} {
-  error "eco: hold repair failed: $message"
+if {"setup" in $eco_repairs} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization 90
+}
+if {"hold" in $eco_repairs} {
+  if {[set message [repair_hold -hold_margin $eco_hold_margin_ps -max_utilization 90]] ne ""} {
+    error "eco: hold repair failed: $message"
+  }
 }
 set added 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -40,7 +52,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr added
   }
 }
-puts "eco: $added cells added by shift-mode hold repair"
+puts "eco: $added cells added by $eco_mode-mode repair ($eco_repairs)"
 detailed_placement
 
 # Nets on the new cells lose their old wires and are routed again, and so
