@@ -96,18 +96,18 @@ signoff-rct_bank: bank-views
 signoff-rct_ingress: ingress-views
 	signoff run signoff/rct_ingress.toml
 
-signoff-rct_ingress_eco: ingress-eco
-	signoff run signoff/rct_ingress_eco.toml
+signoff-rct_bank_eco: bank-eco
+	signoff run signoff/rct_bank_eco.toml
 
 signoff-rct_top: top-gds
 	signoff run signoff/rct_top.toml
 
 signoff:
 	SCAN_SIM_STAGE=6_final scripts/ci.sh signoff-rct_bank=signoff-rct_bank signoff-rct_ingress=signoff-rct_ingress \
-	  signoff-rct_ingress_eco=signoff-rct_ingress_eco signoff-rct_top=signoff-rct_top flat=flat metrics=metrics scan-sim=scan-sim \
+	  signoff-rct_bank_eco=signoff-rct_bank_eco signoff-rct_top=signoff-rct_top flat=flat metrics=metrics scan-sim=scan-sim \
 	  reset-x=reset-x
 
-.PHONY: signoff-rct_bank signoff-rct_ingress signoff-rct_ingress_eco signoff-rct_top
+.PHONY: signoff-rct_bank signoff-rct_ingress signoff-rct_bank_eco signoff-rct_top
 
 # -----------------------------------------------------------------------------
 # Hand-off views of each level (not final until the design is signed off)

@@ -2,7 +2,8 @@
 # layout_png.py : render a placed or routed DEF to a PNG
 # -----------------------------------------------------------------------------
 # Usage: klayout -zz -r scripts/layout_png.py -rd layout=IN.def -rd png=OUT.png
-#        [-rd width=1200]
+#        [-rd width=1200] [-rd hide="M8 M9"]
+# hide names layers left out of the picture, such as a top's supply straps.
 
 import os
 
@@ -28,6 +29,21 @@ options.lefdef_config.read_lef_with_def = False
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
 view.max_hier()
+hidden = globals().get("hide", "").split()
+if hidden:
+    found = 0
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current()
+        name = node.source.split("@")[0].split(" ")[0]
+        base = name.split(".")[0].split("/")[0]
+        if base in hidden:
+            node.visible = False
+            view.set_layer_properties(layers, node)
+            found += 1
+        layers.next()
+    if not found:
+        raise SystemExit(f"layout_png: no layer matches {hidden}")
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -18,6 +18,37 @@ sdc  = ["constraints/rct_top.sdc"]
 name = "shift"
 sdc  = ["constraints/rct_top.sdc"]
 
+# -----------------------------------------------------------------------------
+# Resets (Kaitaia-RCT Specification, reset sections)
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clkrst.u_core_rst_sync.stage1", "u_clkrst.u_core_rst_sync.stage2"]
+reason = "the core reset asserts asynchronously and is released through the two-stage reset synchronizer on clk_core"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_link_n"]
+to     = ["u_ingress.link_rst_n"]
+reason = "both resets, combined by one AND gate, enter the ingress, whose own sign-off proves the reset synchronizers behind that pin on clk_link and clk_core (its crossing entry for link_rst_n)"
+
+# -----------------------------------------------------------------------------
+# Ports that the interface fixes or ignores (Kaitaia-RCT Ports, Registers and
+# Behaviour, sections 2.3 to 2.5)
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cpl_data[30]", "cpl_data[31]", "cpl_data[40]", "cpl_data[41]", "cpl_data[42]", "cpl_data[46]", "cpl_data[47]", "cpl_data[48]", "cpl_data[49]", "cpl_data[50]", "cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]", "cpl_data[55]", "csr_bresp[0]", "csr_rresp[0]"]
+reason = "the completion descriptor's reserved bits 31:30 and 55:46 are 0, its beat count is 8*P so bits 42:40 are 0, and the AXI4-Lite responses are OKAY (0) or SLVERR (2), so bit 0 of each is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[0]", "csr_wstrb[1]", "csr_wstrb[2]", "csr_wstrb[3]"]
+reason = "AXI4-Lite byte-address bits 1:0 are ignored, the write strobes are ignored because every write is a full word, and no register is wider than 24 bits, so write-data bits 31:24 are not stored"
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
