@@ -636,16 +636,17 @@ partition that still comes early gets buffers ahead of its clock pin. The
 runs that decided this are C1 to C4 and R4 in ``runs/``.
 
 The routed partitions publish the latencies below, from their clock port to
-their registers and register-file clock pins (views of runs R2 and R3).
-Each range fits the 70 ps window, and the top must delay the ingress's pin
-by about 77 ps for both to share one. The partition trees run up to 313 ps
-against the 300 ps of the plan.
+their registers and register-file clock pins (views of runs R9 and R11; the
+top of run R10 read those of R9 and R8, whose ingress range at SS was 190.5
+to 236.2 ps). Each range fits the 70 ps window, and the top must delay the
+ingress's pin by about 80 ps for both to share one. The bank's tree runs up
+to 315 ps against the 300 ps of the plan.
 
 =================  ====================  ====================  ====================
 Partition          SS (ps)               TT (ps)               FF (ps)
 =================  ====================  ====================  ====================
-``rct_bank``       254.7 to 312.9        187.8 to 231.1        148.3 to 186.8
-``rct_ingress``    187.6 to 227.4        137.4 to 166.1        108.0 to 132.2
+``rct_bank``       261.2 to 314.8        192.2 to 230.6        151.1 to 183.9
+``rct_ingress``    194.4 to 217.1        141.2 to 159.3        111.0 to 128.2
 =================  ====================  ====================  ====================
 
 The builder's tree at the top did not meet the plan: it delayed every core

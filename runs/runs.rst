@@ -39,6 +39,10 @@ R6      53e2b26     rct_top      global route         -96.0      --           -3
 R7      cfc772c     rct_bank     sign-off             -12.1      -12.1        +7.5       0         0      planned grid: drop 0.37%, no DRC marker; smaller leaves: clock slew 86 ps (record R7-R9)
 R8      cfc772c     rct_ingress  sign-off             +34.8      0            -84.3      0         0      planned grid: drop 0.44%, no DRC marker; shift removal as R3, clock slew 97.7 ps
 R9      7831252     rct_bank     sign-off             +11.5      0            +9.0       0         0      default leaves, tree buffers upsized, slew margin: SIGNOFF PASS (lock not applicable there)
+R10     e28200f*    rct_top      sign-off             -82.2      --           -130.1     0         --     first routed top (views of R9, R8): FAIL, lrx_ hold, ports, drop, one short (record R10-R12)
+R11     bfda073     rct_ingress  sign-off             +46.7      0            +5.9       0         0      leaf upsizing, shift repair; SIGNOFF PASS with link ports timed from clk_link (5f4920e)
+R12     e28200f     rct_bank     sign-off             -0.5       -0.5         +7.0       0         0      hold repair with delay cells: hold area 6.6% at the tree; one input path 0.5 ps short
+R12e    7ad7444     rct_bank     sign-off (ECO)       --         --           --         0         --     functional ECO on R12 (one cell to a faster threshold)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -50,7 +54,9 @@ T3 ran forms of ``flow/lib/trunk.tcl`` that preceded its commit. R6's hold
 and setup are single-corner readings of its global-routed database (the
 multi-corner session's own report reads the divided clock wrongly at FF).
 R7 to R9 ran in a separate checkout at 4 threads so that the top could keep
-the views of R2 and R3; R6 reads those views. The
+the views of R2 and R3; R6 reads those views. R10 ran its stages up to the
+tree with the flow of 3755828 and the rest with that of e28200f, at 8
+threads; R11 (6 threads) and R12 (4 threads) ran in separate checkouts. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.
 

@@ -16,25 +16,26 @@ columns, add lanes between them, chain ports on the west and east edges.*
 
 ![rct_ingress routed](doc/images/rct_ingress.png)
 
-*`rct_ingress` routed (run R3): 102 x 100 um, the bitmap register file west of
-centre, the elastic buffer under the north `lrx_` pins.*
+*`rct_ingress` routed (run R11): 102 x 100 um, the bitmap register file west
+of centre, the elastic buffer under the north `lrx_` pins.*
 
-![rct_top](doc/images/rct_top.png)
+![rct_top routed](doc/images/rct_top.png)
 
-*`rct_top` after global route (run R6): 560.2 x 112 um, the ingress and four
-banks as hardened blocks, the egress in the east region, the clock trunk in
-the south channel.*
+*`rct_top` routed (run R10), its M7 to M9 supply straps left out of the
+picture: 560.2 x 112 um, the ingress and four banks as hardened blocks, the
+top's west region and the egress in the east region, the clock trunk in the
+south channel.*
 
-**Status: not signed off.** `rct_bank` (run R9) gives SIGNOFF PASS, in a
+**Status: not signed off.** Every level has been taken to GDS and through
+`signoff run`. `rct_ingress` (run R11) and `rct_bank` (run R12 with its
+functional ECO, sign-off name `rct_bank-eco`) give SIGNOFF PASS, each in a
 separate checkout where the `lock` check had nothing to compare and was not
-applicable; the project's own hold-buffer count reads 10.04% of its cell
-area on the routed bank, against under 10%. `rct_ingress` (run R8) misses shift-mode removal and
-hold at its ports, clock-pin slew and, by 0.5 ps, signal slew at six pins;
-each miss stands in `signoff/pending` with its figure. The top has its
-scripted clock trunk and a clean global route (run R6) on the partitions'
-earlier views (runs R2 and R3); its detailed route had not finished at
-landing, so it has no GDS and no sign-off run, and flat timing has not run.
-The RTL is frozen at commit bcdb1ed.
+applicable. `rct_top` (run R10, on the views of the earlier partitions R9
+and R8) gives SIGNOFF FAIL: hold at the 291 `lrx_` inputs, the cross-strip
+scan ports, signal slew on `scan_mode`, one port-register skew in shift,
+static drop, one short at the last bank's edge, gate-level runs from one
+random start, and `levels` (its ingress is R8's). Each miss stands in
+`signoff/pending` with its figure. The RTL is frozen at commit bcdb1ed.
 
 ## Targets and results
 
@@ -43,28 +44,30 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R9 |
-| Bench runs passing | 12 of 12 | 12 of 12 | R8, R9 |
-| Mutants, all / control, at the top | 26 of 30 / 14 of 20 | 28 / 17 | bench of 096563f |
-| Mutants at `rct_ingress` / `rct_bank` | 26 of 30 / 14 of 20 | 26 / 18; 29 / 16 | 096563f |
-| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R8, R9 |
-| Setup slack, SS, `rct_bank` / `rct_ingress` | 0 or more | +11.5 ps / +34.8 ps | R9, R8 |
-| Hold slack, FF func, `rct_bank` / `rct_ingress` | 0 or more | +9.0 ps / +4.8 ps | R9, R8 |
-| Shift-mode removal and hold, `rct_ingress` | 0 or more | -84.3 ps removal, -10.3 ps hold (R8); the ECO on R3 (R5b) met removal and left one hold endpoint at -14.7 ps | R8, R5b |
-| Utilization, bank / ingress (routed) | 52% / 55% | 54.47% / 56.19% | `make metrics` on R9, R8 |
-| Hold-buffer area, bank / ingress / top / total | under 10% | 10.04% (9.92% at the tree) / 3.25% / 4.14% (repair stopped at its limit) / 6.84% | `make metrics` on R9, R8 and R6's global-routed top |
-| SLVT share, bank / ingress / top / total | at most 32% | 4.24% / 2.84% / 3.89% / 3.81% | `make metrics` on R9, R8, R6 |
-| Published partition latency at SS | inside one 70 ps window | bank 261.2 to 314.8 ps (R9), ingress 190.5 to 236.2 ps (R8) | views |
-| Top trunk, entries at SS | one window | 583.1 to 606.8 ps (placement estimate) | R6 |
-| Static IR drop, bank / ingress | 0.5% each | 0.26% / 0.44% | R9, R8 |
-| Clock-pin slew at TT | 60 ps | bank met; ingress 97.7 ps on 12 pins | R9, R8 |
-| DRC markers judged | 0 | 0 bank, 0 ingress | R9, R8 |
-| LVS, routing, placement, grid, equivalence, gate-level simulation | pass | pass at both partitions | R9, R8 |
-| Scan shift, every chain | pass | bank 3 chains, ingress 3 chains pass on routed netlists of R2 and R3; top not run (not routed) | `make scan-sim` |
+| Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R10, R11 |
+| Bench runs passing | 12 of 12 | 12 of 12 at every level | R10, R11, R12e |
+| Mutants, all / control, at the top | 26 of 30 / 14 of 20 | pass (survivors 2, 13 and 93 listed by the run) | R10 |
+| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R10, R11, R12e |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.4 ps / +46.7 ps / -82.2 ps, and -168.7 ps at the scan outputs | R12e, R11, R10 |
+| Hold slack, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.6 ps / +5.9 ps at FF / -130.0 ps at SS on the `lrx_` inputs | R12e, R11, R10 |
+| Shift-mode removal and hold, `rct_ingress` | 0 or more | met | R11 |
+| Utilization, bank / ingress (routed) | at least 52% / 55% | 53.45% / 61.02% | `make metrics` on R12e, R11 |
+| Hold-buffer area, bank / ingress / top / total | under 10% | 6.74% / 7.33% / 5.53% / 6.67% | `make metrics` on R12e, R11, R10 |
+| Hold-buffer area with the banks and ingress inside the top | under 10% | bank 10.04% (R9), ingress 3.25% (R8), total 7.12% | `make metrics` on R9, R8, R10 |
+| SLVT share, bank / ingress / top / total | at most 32% | 4.95% / 2.61% / 3.83% / 4.04% | `make metrics` on R12e, R11, R10 |
+| Published partition latency at SS | inside one 70 ps window each | bank 259.0 to 304.4 ps (R12), ingress 194.4 to 217.1 ps (R11) | views |
+| Top trunk, entries at SS | one window | 595.0 to 611.1 ps (placement estimate) | R10 |
+| `clk_csr` against the core mean | within 50 ps | 603.6 against 591.7 ps at SS, 329.2 against 374.4 ps at FF | R10 |
+| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% / 4.60% | R12e, R11, R10 |
+| Clock-pin slew at TT | 60 ps | met at every level (bank 54.8 ps, ingress 50.3 ps) | R12e, R11, R10 |
+| DRC markers judged | 0 | 0 at every level | R12e, R11, R10 |
+| LVS and routing | pass | pass at both partitions; one short at the top | R12e, R11, R10 |
+| Scan shift, every chain | pass | all 16 chains of the routed top, flat (bank 787 to 789, ingress 1,686 and 4,957, top 6,018 flops) | `make scan-sim` on R10, R9, R8 |
 | Four-state reset simulation | no X | pass | `make reset-x` |
-| Top level, clock insertion 595 ps | met | not met: bank registers up to about 642 ps at SS on the placement estimate | R6 |
-| Flat timing, skew 100 ps, insertion 595 / 714 ps | met | not run: needs the routed top | `make flat` |
-| SIGNOFF PASS at every level | required | `rct_bank`: SIGNOFF PASS (R9, `lock` not applicable in that checkout); `rct_ingress`: FAIL as run, because the pending list still held the old grid's rows (drop, V1.S.3), which R8 no longer fails; every check it fails now has a pending row; top not run | R9, R8 |
+| Flat timing, SS and FF, `func` and `shift` | no violation | setup -113.2 ps at SS (scan port); hold -0.1 ps at FF func, -12.0 ps at FF shift | `make flat` on R10 |
+| Flat `clk_core` skew, every core sink | 100 ps | 107.6 ps at SS, 89.9 ps at FF | `make flat` on R10 |
+| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 659.4 / 656.0 ps at SS, 425.6 / 357.4 ps at FF | `make flat` on R10 |
+| SIGNOFF PASS at every level | required | `rct_ingress` R11 and `rct_bank-eco` R12e: SIGNOFF PASS (`lock` not applicable in their checkouts); `rct_top` R10: FAIL | R11, R12e, R10 |
 
 ## Building and testing
 
@@ -83,8 +86,10 @@ calls it. From a clean clone of commit 7831252, at `THREADS=3` beside other
 runs, it passed all 11 steps in about 25 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
-`signoff run` at each level and then the project's own checks, and fails if
-any of them fails. It takes a few hours and runs outside CI. The own checks
+`signoff run` at each level (the bank also after its functional ECO,
+`signoff/rct_bank_eco.toml`) and then the project's own checks, and fails if
+any of them fails. The top still reads the views that `make bank-views`
+writes from the bank before its ECO. It takes a few hours and runs outside CI. The own checks
 cover what `signoff` does not measure:
 
 | Target | Check | Limit |
@@ -104,16 +109,17 @@ Other targets:
 |---|---|
 | `make bank-route`, `ingress-route`, `top-route` | Flow of one level to GDS |
 | `make bank-views`, `ingress-views` | Partition views: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, latency |
+| `make bank-eco`, `ingress-eco` | Timing repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: shift hold) |
 | `make handoff` | Hand-off views of every level under `build/handoff` (not final) |
 | `make bank-lanes2-synth` | Bank synthesis at `LANES = 2`, for the cell count |
 | `make lanes2-sim` | Five data runs of the bench on a `LANES = 2` copy of the RTL |
 | `make model` | Murphi protocol and pipeline models (needs the `rumur` package; outside CI) |
 | `make cases` | Regenerates the bench vectors from the reference model |
-| `make pictures` | Layout pictures of the placed partitions |
+| `make pictures` | Layout pictures of the placed partitions (the routed pictures above came from `scripts/layout_png.py` with `hide`) |
 
 `build/` holds every result and can be deleted; each stage reruns when the
 content of its inputs or its thread count changes. The flow is pinned at the
-thread counts of the runs (`THREADS=4` for the bank and the ingress, 6 for
+thread counts of the runs (`THREADS=4` for the bank, 6 for the ingress, 8 for
 the top).
 
 ## Documents
@@ -127,26 +133,35 @@ the top).
 
 ## Open items
 
-- The top: detailed route of run R6 had not finished at landing (second
-  optimization iteration, 24 minutes an iteration at 6 threads), so the top
-  has no GDS, no sign-off run, no flat timing, flat skew or insertion and
-  no scan simulation. R6 reads the views of runs R2 and R3, not those of the
-  re-gridded partitions (R8, R9), and must be run again on them.
-- Core insertion: the last bank's pin lies 470 um of trunk from the clock
-  pin (about 0.55 ps/um at SS) and the bank's tree reaches 315 ps, so the
-  595 ps limit cannot be met on this floorplan (trials T1 to T3, run R6).
-- The top's hold: the flow leaves `scan_en` free, so the chain's links
-  between `clk_core` and `clk_csr` registers are timed against the divided
-  clock, and hold repair spent its budget there (-375 ps, flow only); the
-  `lrx_` inputs into the ingress pins then stayed at -115 ps at SS (R6).
-  A hold false path through every scan data pin doubled the timing time and
-  was dropped; a narrower one, on the few links that change clock, is next.
-- The cross-strip scan ports miss their `func` budget (`scan_in[9]` to the
-  last bank, -96 ps at SS, R6).
-- The ingress: shift-mode removal and hold (the ECO on R8 was still routing
-  at landing), clock-pin slew (to be rerun with the bank's leaf upsizing),
-  signal slew 0.5 ps over at six pins (the bank's slew margin at global
-  route came after R8).
+- Top hold at the 291 `lrx_` inputs (-130.0 ps at SS, R10): read as its
+  timing model, the ingress hides its `clk_link` registers, so the budget
+  counts from the clock's edge at the pin and the inputs must cover the
+  ingress's tree latency. The channel ahead of the pins has no room for that
+  delay (three attempts in R10); flat timing reads +13.0 ps there. The
+  ingress is to count its `lrx_` hold from its clock pin, so that the delay
+  goes inside the partition.
+- The cross-strip scan ports miss their `func` budget (-82.2 ps in,
+  -168.7 ps out at SS, R10): the ports stand at the west edge, up to 450 um
+  from the last bank.
+- Top signal slew on `scan_mode` and a few long nets (762 ps against
+  320 ps, R10): repair skips nets under case analysis, and the top's global
+  route runs without repair (GRT-0228 in R6).
+- The divider register counts as a port register in shift and sits 537 ps
+  before the core mean (limit 500 ps); its tap is to move one trunk stage
+  later.
+- Top static drop 4.60% against 2.5% (R10).
+- One short at the last bank's unconnected output pin on M6 (R10).
+- Top gate-level runs fail from the second random start at 0.3 ns
+  (`lrx_ready` high during the link reset), on both netlists; the cause is
+  not yet found.
+- The top reads the views of R9 and R8, not those of the signed-off R12e and
+  R11, and must be rerun on them (`levels`, and the banks' 10.04% hold area).
+- Core insertion 659.4 ps at SS against 595 ps and flat skew 107.6 ps
+  against 100 ps (R10): 470 um of trunk at about 0.55 ps/um plus a bank tree
+  of up to 315 ps cannot meet 595 ps on this floorplan.
+- Flat hold -12.0 ps at FF in shift (`rst_link_n` into the ingress's core
+  reset synchronizer) and -0.1 ps at FF in `func` (`cpl_ready`).
+- The bank's views still come from the bank before its ECO.
 - The chain lengths are unbalanced (the ingress link chain holds 4,957 flops
-  and the top's own 6,019, against 787 to 789 in a bank).
+  and the top's own 6,018, against 787 to 789 in a bank).
 - Design review rows B5 and B6 (counter-only and link-reset corner cases).
