@@ -1042,8 +1042,11 @@ layouts keep the smaller outlines, which route without violations.
 
 The RTL is frozen at commit bcdb1ed, the last change to ``rtl/``. The first
 full pass (runs R1 to R4) called for no RTL change: its misses are in the
-grid, the clock tree and the constraints. A later RTL change needs a reason
-from a report, a review or a failing test.
+grid, the clock tree and the constraints. Nor did the first routed top (run
+R10): its misses are in the top's constraints, repair and floorplan, except
+for the gate-level runs from one random start, whose cause is not yet found
+and may yet call for one. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 13.4 Hold buffers and threshold voltage
 ---------------------------------------
@@ -1054,6 +1057,15 @@ a bank the estimate allows one ``HB1xp67`` (0.058 um2) per bit. That is about
 30 ps, about 70 um2 for the 1,152 SRAM inputs with their clock pins early, and
 about 50 um2 for scan, about 150 um2 or 5% in all. This is an estimate, and the first clock-tree run of each partition gives
 the figure.
+
+The kit's dont-use list bars every ``*xp*`` cell, the delay cells among them,
+so the first runs repaired hold with ``BUFx2`` alone: 9.92% of the bank's
+cell area after its tree (run R9). Hold repair now frees ``HB1xp67`` to
+``HB4xp67`` for itself; the resizer takes ``HB4xp67`` by delay over area,
+and the bank's repair after the tree came to 6.60% (run R12), 6.74% routed
+after its ECO. A delay cell on a port path costs about 150 ps at SS, so the
+repair's setup margin matters there (R12 missed setup by 0.5 ps on one such
+path).
 
 At most 32% of cells may be SLVT. The flow maps LVT and RVT first and uses
 SLVT only where repair needs it. The RTL is pipelined for 12 to 14 levels of
