@@ -117,7 +117,11 @@ passed (``lock``, ``design``, ``bench``, ``coverage``, ``mutants``,
 - ``ir``: 4.60% (VDD) and 3.75% (VSS) against 2.5%.
 - ``routing`` and ``lvs``: the short above.
 - ``gatesim``: every run from the second random start, on both netlists,
-  at 0.3 ns: ``lrx_ready`` high while the link side is in reset.
+  at 0.3 ns: ``lrx_ready`` high while the link side is in reset. The first
+  and third starts and the all-ones start pass. The ingress is simulated as
+  its RTL there; the probable cause (not yet confirmed) is a link reset that
+  is low from time 0 and reaches its asynchronously reset ``lrx_ready``
+  register through the top's AND gate with no falling edge.
 - ``structure`` and ``crossings``: the ports that the interface fixes or
   ignores and the two reset crossings had no entry. Both were added and pass
   in runs of their own (``--only structure``, ``--only crossings``) on the

@@ -152,8 +152,11 @@ the top).
 - Top static drop 4.60% against 2.5% (R10).
 - One short at the last bank's unconnected output pin on M6 (R10).
 - Top gate-level runs fail from the second random start at 0.3 ns
-  (`lrx_ready` high during the link reset), on both netlists; the cause is
-  not yet found.
+  (`lrx_ready` high during the link reset), on both netlists. Probable
+  cause, not yet confirmed: the link reset is low from time 0 and reaches
+  the ingress's asynchronously reset `lrx_ready` register through the top's
+  AND gate with no falling edge, so in two-state simulation the register
+  keeps its random start value until the first `clk_link` edge.
 - The top reads the views of R9 and R8, not those of the signed-off R12e and
   R11, and must be rerun on them (`levels`, and the banks' 10.04% hold area).
 - Core insertion 659.4 ps at SS against 595 ps and flat skew 107.6 ps
