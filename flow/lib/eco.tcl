@@ -33,7 +33,7 @@ remove_fillers
 global_route -start_incremental
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
   if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
     $inst setPlacementStatus LOCKED
   }
@@ -84,8 +84,14 @@ proc destroy_wires {inst} {
 }
 set margin [expr {round($neighbour_um * $dbu)}]
 foreach inst [$block getInsts] {
+  # A cell kept at its size, or swapped to another threshold of the same
+  # size, keeps its pins where they were and its wires
   if {[dict exists $before [$inst getName]]} {
-    continue
+    set old [regsub {_(L|R|SL)$} [dict get $before [$inst getName]] {}]
+    set new [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
+    if {$old eq $new} {
+      continue
+    }
   }
   destroy_wires $inst
   set box [$inst getBBox]
@@ -116,8 +122,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -end_incremental
 # A pin that still has no access point names its net: that net loses its
-# wire too and the route runs again, at most three times
-for {set attempt 1} {1} {incr attempt} {
+# wire too and the route runs again, at most three times. With no wire
+# taken out there is nothing to route: run R12e's ECO, one threshold swap,
+# still spent 40 minutes in the router.
+for {set attempt 1} {[dict size $destroyed] > 0} {incr attempt} {
   if {![catch {detailed_route -droute_end_iter 64 -verbose 1} message]} {
     break
   }
