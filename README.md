@@ -82,8 +82,8 @@ The test command is:
 It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
 and `signoff run --early` at every level. `.ci/run` installs what it needs and
-calls it. From a clean clone of commit 7831252, at `THREADS=3` beside other
-runs, it passed all 11 steps in about 25 minutes.
+calls it. From a clean clone of commit 4506605, at `THREADS=4`, it passed
+all 11 steps in about 16 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level (the bank also after its functional ECO,
