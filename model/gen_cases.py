@@ -30,6 +30,9 @@
 #   NOBUBBLE on                       an open chunk must not stall while eg_tready is high
 #   LINKPS ps                         clk_link period
 #   WAITQ n / WAITC n / WAITCV        link queue at most n beats / n core cycles / cpl_valid
+#   REFILL mask chunk seeds           arm a context of mask with no completion outstanding
+#                                     (N 1, P 4), send its packets, expect their payload
+#   IFPEND ctx ... ENDIF              lines run only while a completion of ctx is expected
 #   RESET kind core link delay        reset (1 core, 2 link, 3 both) after delay core cycles
 #   XFER kind k                       min-length reset k core cycles after the next beat
 #   WAITRST                           wait for the release of that reset
@@ -64,6 +67,11 @@ LINK_FAST_PS = 1000
 
 # Beats left out of the power window at its start and at its end
 POWER_EDGE_BEATS = 256
+
+# Blocks of fifteen refills that keep the drain issuer busy at a quarter of
+# the egress rate (128 cycles a chunk), enough to outlast the testbench's
+# limit of 40,000 cycles on a completion
+STARVE_BLOCKS = 24
 
 
 class Script:
@@ -176,6 +184,21 @@ class Script:
     def raw_packet(self, chunk, rank, slot, beats, sop_at=0, eop_at=7):
         for index, elements in enumerate(beats):
             self.beat(index == sop_at, index == eop_at, chunk, rank, slot, elements)
+
+    def refill(self, mask):
+        """A chunk of one contributor for whichever context of mask is free."""
+        chunk = self.new_chunk()
+        seeds = [self.rng.randrange(1, 1 << 32) for _ in range(4)]
+        check = Tracker()
+        check.write(REG_ARM_CHUNK, chunk)
+        check.write(REG_ARM_SIZE, 1 | (4 << 8))
+        check.write(REG_COMMAND, 1 << 8)
+        for slot, seed in enumerate(seeds):
+            check.packet(chunk, 0, slot, seed)
+        rows = [row for seed in seeds for row in payload(seed)]
+        if len(check.completions) != 1 or check.completions[0].beats != rows:
+            raise ValueError("refill chunk %06x does not return its payload" % chunk)
+        self.op("REFILL", mask, chunk, *seeds)
 
     def drain(self):
         self.op("DRAIN")
@@ -555,7 +578,37 @@ def gen_backpressure():
     s.op("TREADY", 0, 0, 0)
     s.op("CREADY", 0, 0, 0)
     s.read_counters()
+
+    # Drain under sustained load, once with context 0 waiting and once with
+    # context 1, so that a pick that keeps passing over either one shows
+    for mark, waiting in ((6, 0), (7, 1)):
+        s.mark(mark)
+        sustained_drain(s, waiting)
     s.write()
+
+
+def sustained_drain(s, waiting):
+    """The other fifteen contexts keep completing while one waits to drain."""
+    others = [ctx for ctx in range(CONTEXTS) if ctx != waiting]
+    waiting_chunk = s.new_chunk()
+    s.op("TREADY", 2, 3, 1)
+    for index, ctx in enumerate(others):
+        chunk = s.new_chunk()
+        s.arm(ctx, chunk, 1, 4)
+        for slot in range(4):
+            s.packet(chunk, 0, slot)
+        if index == len(others) // 2:
+            s.arm(waiting, waiting_chunk, 1, 4)
+            for slot in range(4):
+                s.packet(waiting_chunk, 0, slot)
+    mask = sum(1 << ctx for ctx in others)
+    for _ in range(STARVE_BLOCKS):
+        s.op("IFPEND", waiting)
+        for _ in others:
+            s.refill(mask)
+        s.op("ENDIF")
+    s.op("TREADY", 0, 0, 0)
+    s.drain()
 
 
 # -----------------------------------------------------------------------------

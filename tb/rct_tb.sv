@@ -379,6 +379,7 @@ module rct_tb;
     logic [15:0] base;
     logic        race;
     logic        streamed;
+    longint      announced;
   } expect_t;
 
   expect_t      expected[16][$];
@@ -528,6 +529,27 @@ module rct_tb;
                head.chunk, status, head.mask);
     void'(expected[ctx].pop_front());
     sequence_number = (sequence_number + 1) % 256;
+  endtask
+
+  // A completion must be posted within DRAIN_LIMIT core cycles of the script
+  // line that expects it, even while other contexts keep the drain issuer
+  // busy. A late one is reported once per DRAIN_LIMIT cycles.
+  task automatic run_age_checks();
+    expect_t head;
+    forever begin
+      @(posedge clk_core);
+      for (int c = 0; c < 16; c++) begin
+        if (expected[c].size() == 0)
+          continue;
+        head = expected[c][0];
+        if (core_cycle - head.announced > DRAIN_LIMIT) begin
+          fail($sformatf("completion of context %0d chunk %06h not posted %0d core cycles after it was expected",
+                         c, head.chunk, DRAIN_LIMIT));
+          head.announced = core_cycle;
+          expected[c][0] = head;
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1273,6 +1295,56 @@ module rct_tb;
     end
   endtask
 
+  // One contributor: the chunk's result is the payload of each slot's seed
+  task automatic expect_payload(input int ctx, input logic [3:0] mask, input logic [23:0] chunk,
+                                input logic [5:0] nm1, input logic [1:0] pm1, input logic [31:0] seeds[4]);
+    expect_t     entry;
+    logic [31:0] state;
+    entry = '0;
+    entry.mask = mask;
+    entry.chunk = chunk;
+    entry.nm1 = nm1;
+    entry.pm1 = pm1;
+    entry.base = 16'(beat_top);
+    entry.announced = core_cycle;
+    for (int slot = 0; slot <= int'(pm1); slot++) begin
+      state = (seeds[slot] == 0) ? 32'h9E3779B9 : seeds[slot];
+      for (int i = 0; i < 8; i++) begin
+        beat_store[beat_top] = payload_beat(state);
+        beat_top = (beat_top + 1) % BEAT_STORE;
+      end
+    end
+    expected[ctx].push_back(entry);
+  endtask
+
+  // Four-slot chunk of one contributor on whichever context of the mask has
+  // no completion outstanding. The testbench picks the context because the
+  // order in which waiting contexts are drained is not specified.
+  task automatic refill(input logic [15:0] mask, input logic [23:0] chunk, input logic [31:0] seeds[4]);
+    int     free;
+    longint start;
+    free = -1;
+    start = core_cycle;
+    while (free < 0) begin
+      for (int c = 0; c < 16; c++)
+        if (free < 0 && mask[c] && expected[c].size() == 0)
+          free = c;
+      if (free >= 0)
+        break;
+      if (core_cycle - start > DRAIN_LIMIT) begin
+        fail($sformatf("no context of mask %04h free to refill", mask));
+        return;
+      end
+      idle_cycle();
+    end
+    reg_write(REG_ARM_CHUNK, {8'd0, chunk}, 2'b00);
+    reg_write(REG_ARM_SIZE, (4 << 8) | 1, 2'b00);
+    check_command(free, 1, 0);
+    for (int slot = 0; slot < 4; slot++)
+      queue_packet(chunk, 0, 2'(slot), seeds[slot]);
+    expect_payload(free, 4'b0001, chunk, 0, 3, seeds);
+  endtask
+
   task automatic run_script(input string path);
     int          fd;
     string       line;
@@ -1293,7 +1365,6 @@ module rct_tb;
     expect_t     entry;
     longint      start;
     logic [31:0] seeds[4];
-    logic [31:0] state;
 
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -1375,6 +1446,7 @@ module rct_tb;
         entry.nm1 = 6'(d);
         entry.pm1 = 2'(e);
         entry.base = 16'(beat_top);
+        entry.announced = core_cycle;
         if (b[0]) begin
           for (int i = 0; i < 8 * (e + 1); i++) begin
             if ($fgets(line, fd) == 0 || $sscanf(line, "E %h", data) != 1) begin
@@ -1389,20 +1461,10 @@ module rct_tb;
       end else if (op == "EXPS") begin
         count = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h", op, a, b, c, d, e, seeds[0], seeds[1],
                         seeds[2], seeds[3]);
-        entry = '0;
-        entry.mask = 4'(b);
-        entry.chunk = 24'(c);
-        entry.nm1 = 6'(d);
-        entry.pm1 = 2'(e);
-        entry.base = 16'(beat_top);
-        for (int slot = 0; slot <= int'(e); slot++) begin
-          state = (seeds[slot] == 0) ? 32'h9E3779B9 : seeds[slot];
-          for (int i = 0; i < 8; i++) begin
-            beat_store[beat_top] = payload_beat(state);
-            beat_top = (beat_top + 1) % BEAT_STORE;
-          end
-        end
-        expected[a].push_back(entry);
+        expect_payload(a, 4'(b), 24'(c), 6'(d), 2'(e), seeds);
+      end else if (op == "REFILL") begin
+        count = $sscanf(line, "%s %h %h %h %h %h %h", op, a, b, seeds[0], seeds[1], seeds[2], seeds[3]);
+        refill(a[15:0], b[23:0], seeds);
       end else if (op == "DRAIN") begin
         wait_drain();
       end else if (op == "TREADY") begin
@@ -1432,6 +1494,16 @@ module rct_tb;
         start = core_cycle;
         while (core_cycle - start < longint'(a))
           idle_cycle();
+      end else if (op == "IFPEND") begin
+        // The block up to ENDIF runs only while a completion of the context is expected
+        count = $sscanf(line, "%s %h", op, a);
+        if (expected[a].size() == 0)
+          while ($fgets(line, fd) != 0) begin
+            count = $sscanf(line, "%s", op);
+            if (op == "ENDIF")
+              break;
+          end
+      end else if (op == "ENDIF") begin
       end else if (op == "WAITCV") begin
         start = core_cycle;
         while (cpl_valid !== 1'b1 && core_cycle - start < DRAIN_LIMIT)
@@ -1647,6 +1719,7 @@ module rct_tb;
       run_link_clock();
       run_link_sender();
       run_core_side();
+      run_age_checks();
       run_link_checks();
       run_csr_checks();
       run_release_monitor();
