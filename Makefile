@@ -105,10 +105,36 @@ signoff-rct_ingress_eco: ingress-eco
 signoff-rct_top: top-eco
 	signoff run signoff/rct_top.toml
 
+# The top's drop with each partition's SRAMs at the specification's power
+# (2 mW a 128x64 and 1.2 mW a 64x64 instance), which sign-off's macro_mw
+# adds to the register files' own Liberty power in the partitions' runs: a
+# diagnostic run of the power and drop checks only (scripts/sram_power.py),
+# after the partitions' ECO sign-off runs, whose figures it reads
+ir-sram:
+	@mkdir -p build/ir
+	python3 scripts/sram_power.py build/ir/rct_top_sram.toml build/signoff
+	signoff run build/ir/rct_top_sram.toml -j $(THREADS) --only power,ir --out build/signoff/rct_top-sram \
+	  | tee build/ir/rct_top_sram.log
+	@grep -q '^PASS  ir ' build/ir/rct_top_sram.log
+
+# The script must stop on a partition run whose macro power is not the
+# register files' Liberty power plus the limits' adders (a doctored copy)
+ir-sram-fails:
+	@rm -rf build/ir/bad && mkdir -p build/ir/bad/rct_bank-eco/power build/ir/bad/rct_ingress-eco/power
+	@for run in rct_bank-eco rct_ingress-eco; do \
+	  cp build/signoff/$$run/power/instances.tsv build/ir/bad/$$run/power/ || exit 1; \
+	  python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r['figures']['macro_power_mw'] += 1.0; json.dump(r, open(sys.argv[2], 'w'))" \
+	    build/signoff/$$run/report.json build/ir/bad/$$run/report.json || exit 1; \
+	done
+	@if python3 scripts/sram_power.py build/ir/bad/out.toml build/ir/bad; then \
+	  echo "sram_power passed a doctored run"; exit 1; else echo "sram_power stopped on the doctored run, as it should"; fi
+
+.PHONY: ir-sram ir-sram-fails
+
 signoff:
 	SCAN_SIM_STAGE=6_final scripts/ci.sh signoff-rct_bank=signoff-rct_bank signoff-rct_ingress=signoff-rct_ingress \
 	  signoff-rct_bank_eco=signoff-rct_bank_eco signoff-rct_ingress_eco=signoff-rct_ingress_eco signoff-rct_top=signoff-rct_top flat=flat metrics=metrics scan-sim=scan-sim \
-	  reset-x=reset-x
+	  reset-x=reset-x ir-sram=ir-sram
 
 .PHONY: signoff-rct_bank signoff-rct_ingress signoff-rct_bank_eco signoff-rct_ingress_eco signoff-rct_top
 

@@ -778,7 +778,11 @@ design with the 30 ps station rule, except at the ingress's ``lrx_`` inputs:
 there the minimum delay counts from the ingress's clock pin, not its
 registers' mean arrival, less 40 ps that the top's port path guarantees
 (section 9.1). The top's sign-off holds the top to that through the
-ingress's timing model, whose hold times carry the 40 ps.
+ingress's timing model, whose hold times carry the 40 ps. The top's port path
+is then its port buffer and wire, with a delay cell only where the model asks
+for one: the two to four delay cells that R14 put on each input against an
+older model cost up to 442 ps at SS in the flat timing (-333.8 ps, R14e) and
+came out in R14f's ECO (flat setup +5.1 ps).
 
 10. Floorplan
 =============
@@ -929,7 +933,9 @@ of j = 44 would stand outside the die and is left out. Run R10, with M7 at
 analysis draws the partition's current from its M6 pins, of which about
 12 mV ran along 5 um of a 0.288 um M6 pin to the next M7 strap and 5 mV
 through that via, and 16.6 mV at the worst top cell. With M7 at 5.4 um,
-run R14e dropped 3.53% (VDD) and 3.35% (VSS). A second M9 strap of each
+runs R14e and R14f dropped 3.53% (VDD) and 3.35% (VSS) with each SRAM counted
+at about 7 mW, and 1.35% and 1.53% with the specification's SRAM figures
+(section 11.3). A second M9 strap of each
 rail under each pad (the deck allows M9 at most 2 um wide) was tried on
 R14: pdngen builds only one strap of a net per pitch, so the second straps
 and their M8 to M9 vias were added by script; VSS then read 2.96%, but the
@@ -976,7 +982,28 @@ and 0.5% (3.15 mV) inside each partition. The top carries every partition's
 current from the feed points, while each partition is fed over the whole of its
 M6 straps, so the top takes most of the budget. The drop is computed with the
 activity of the testbench's sustained workload, with 2 mW per 128x64 SRAM and
-1.2 mW per 64x64 SRAM. That run has not been made yet.
+1.2 mW per 64x64 SRAM.
+
+Sign-off takes these SRAM figures from the partitions' limits and adds them
+to the power that the register files' Liberty already gives each instance,
+about 5.0 mW on the workload, so its runs count each SRAM at about 7 mW. The
+table below compares the two counts on the same layouts. The second column is
+a diagnostic run of sign-off's power and drop checks in which each
+partition's power is its own run's less the register files' Liberty power
+(``make ir-sram``, ``scripts/sram_power.py``).
+
+=======================  =======================  ==============================
+Figure                   Sign-off, run R14f       SRAMs at 2 and 1.2 mW, R14f
+=======================  =======================  ==============================
+Bank power               64.65 mW                 24.75 mW
+Ingress power            22.80 mW                 17.83 mW
+Top power                283.6 mW                 119.0 mW
+Top drop, VDD / VSS      3.53% / 3.35%            1.35% / 1.53%
+=======================  =======================  ==============================
+
+With the specification's SRAM figures the top keeps inside its 2.5%. The
+sign-off count stays open in its pending row until the limits' SRAM figures
+and the register files' own power are counted once.
 
 11.4 Power density
 ------------------
@@ -996,7 +1023,9 @@ Total                                                                           
 =========================  =======================================================  ========
 
 Over the bank's 100 x 100 um this is about 2.4 W/mm2, which is why the feed
-points sit on the straps under each pad rather than one per pad.
+points sit on the straps under each pad rather than one per pad. The
+workload's power run of R12e gives 24.75 mW for the bank with its SRAMs at
+2 mW each (section 11.3), of which 8.75 mW is standard cells.
 
 12. Scan and test
 =================
@@ -1108,9 +1137,11 @@ path). The delay cells are also about three times slower at SS than at FF
 (``HB4xp67``: 35 to 40 ps at FF, 105 to 135 ps at SS), while a clock tree
 of buffers is about 1.7 times slower, so a path whose hold wants a clock
 tree's latency in delay cells at FF loses about twice that in setup at SS:
-the ingress's ``lrx_`` inputs (runs R13 and R14e, section 9.1). Measured on
-the routed levels (``make metrics`` on R12e, R13e and R14e): 6.74%, 7.47%
-and 7.04%, 7.03% in total.
+the ingress's ``lrx_`` inputs (runs R13 and R14e, section 9.1). The top's
+own delay cells on those inputs, 799 of them, came out in R14f's ECO, which
+put back 821 buffers where the ingress model and the egress's scan links
+asked for them. Measured on the routed levels (``make metrics`` on R12e,
+R13e and R14f): 6.74%, 7.47% and 7.09%, 7.04% in total.
 
 At most 32% of cells may be SLVT. The flow maps LVT and RVT first and uses
 SLVT only where repair needs it. The RTL is pipelined for 12 to 14 levels of

@@ -10,12 +10,13 @@ synth = "build/rct_top/1_synth.v"
 odb   = "build/rct_top_eco/6_final.odb"
 gds   = "build/rct_top_eco/6_final.gds"
 
-# The ECO on the routed top (flow/rct_top/eco.tcl) adds one clock buffer and
-# a few repeaters and sizes
+# The ECO on the routed top (flow/rct_top/eco.tcl) takes the delay cells off
+# the lrx_ inputs, repairs hold again and adds one clock buffer and a few
+# repeaters and sizes
 [frozen]
 start  = "build/rct_top/6_final.odb"
 keep   = ["logic", "pins", "outline"]
-reason = "clock-pin and signal slew repair on the routed top: buffers and sizes only"
+reason = "delay cells off the lrx_ inputs, hold repair against the partitions' ECO views, clock-pin and signal slew repair on the routed top: buffers and sizes only"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 # Reads the routed database in one mode (eco_mode: shift, the default, or
 # func) with its own extraction, repairs what the level's eco.tcl names
-# (eco_repairs: clock_far, design, setup and hold, in that order; hold alone
-# by default), and routes only what changed. design is slew, capacitance and
+# (eco_repairs: strip, clock_far, design, setup and hold, in that order;
+# hold alone by default), and routes only what changed. design is slew, capacitance and
 # wire length, with eco_slew_margin_pct of margin.
 
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
@@ -39,6 +39,91 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Delay cells between listed input ports and the partitions' pins come out
+# (strip): eco_strip_ports names the ports, eco_strip_cells the cells. Each
+# cell's loads move to its input net, which loses its wire, and the hold
+# repair below puts back only what the ports' budgets need.
+set destroyed [dict create]
+proc strip_port_cells {port_patterns cell_patterns} {
+  set block [ord::get_db_block]
+  set found {}
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set listed 0
+    foreach pattern $port_patterns {
+      if {[string match $pattern $name]} {
+        set listed 1
+      }
+    }
+    if {!$listed || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    incr ports
+    set todo [list [$bterm getNet]]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$iterm getMTerm] ne [$master findMTerm A] || [llength [$inst getITerms]] > 4} {
+          continue
+        }
+        set mname [$master getName]
+        if {![string match BUF* $mname] && ![string match HB* $mname]} {
+          continue
+        }
+        foreach pattern $cell_patterns {
+          if {[string match $pattern $mname] && $inst ni $found} {
+            lappend found $inst
+          }
+        }
+        if {[$out getNet] ne "NULL"} {
+          lappend todo [$out getNet]
+        }
+      }
+    }
+  }
+  if {!$ports} {
+    error "eco: strip: no input port matches $port_patterns"
+  }
+  foreach inst $found {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]]} {
+      error "eco: strip: [$inst getName] drives a port"
+    }
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {[$out_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$out_net getWire]
+    }
+    odb::dbNet_destroy $out_net
+    if {[$in_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$in_net getWire]
+    }
+    dict set ::destroyed [$in_net getName] 1
+  }
+  return [list $ports [llength $found]]
+}
+if {"strip" in $eco_repairs} {
+  lassign [strip_port_cells $eco_strip_ports $eco_strip_cells] ports stripped
+  puts "eco: strip: $stripped cells ($eco_strip_cells) out between $ports ports ($eco_strip_ports) and the partitions"
+}
+
 # Register clock pins farther than eco_clock_far_um (Manhattan) from their
 # clock net's driver get a buffer of their own halfway (clock_far): such a
 # pin's slew breaks sign-off's 60 ps clock-pin limit at TT
@@ -103,6 +188,24 @@ if {"setup" in $eco_repairs} {
   repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization 90
 }
 if {"hold" in $eco_repairs} {
+  # Ports whose hold this session cannot judge (eco_hold_skip) stay out of
+  # the repair, as in the flow's own stages
+  if {[info exists eco_hold_skip]} {
+    foreach pattern $eco_hold_skip {
+      set inputs [get_ports -quiet -filter "direction == input" $pattern]
+      set outputs [get_ports -quiet -filter "direction == output" $pattern]
+      if {![llength $inputs] && ![llength $outputs]} {
+        error "eco: eco_hold_skip: $pattern matches no port"
+      }
+      if {[llength $inputs]} {
+        set_false_path -hold -from $inputs
+      }
+      if {[llength $outputs]} {
+        set_false_path -hold -to $outputs
+      }
+      puts "eco: hold repair leaves out [llength $inputs] inputs and [llength $outputs] outputs ($pattern)"
+    }
+  }
   if {[set message [repair_hold -hold_margin $eco_hold_margin_ps -max_utilization 90]] ne ""} {
     error "eco: hold repair failed: $message"
   }
@@ -133,7 +236,6 @@ foreach inst [$block getInsts] {
   set key "[expr {int([$box xMin] / ($bucket_um * $dbu))}],[expr {int([$box yMin] / ($bucket_um * $dbu))}]"
   dict lappend buckets $key $inst
 }
-set destroyed [dict create]
 proc destroy_wires {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

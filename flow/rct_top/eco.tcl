@@ -10,11 +10,27 @@ set eco_keep        {logic pins outline}
 # Functional repairs on the routed top (run R14): one register clock pin
 # 78.7 um from its clock buffer, 90.0 ps of clock-pin slew at TT against 60
 # (the next farthest stands under 45 um), and three signal pins at 322 ps of
-# slew at SS against 320
+# slew at SS against 320.
+#
+# The lrx_ inputs' delay cells come out and hold is repaired again against
+# the ingress views of its ECO (run R14f). R14 put two to four HB4xp67 on
+# each lrx_ input against the ingress model of R11; with the views of R13e
+# the top's sign-off of R14e kept 69.7 ps or more of hold on them at FF,
+# and the flat timing of the assembled design missed setup by 333.8 ps at
+# SS on the same inputs, where these cells cost 216 to 442 ps. A hold margin
+# of 15 ps also lifts u_egress's entries from bank 3's return outputs, which
+# kept 6.5 ps at FF here and missed by 3.0 ps in the flat timing.
 set eco_mode            func
-set eco_repairs         {clock_far design}
+set eco_repairs         {strip clock_far design hold}
+set eco_strip_ports     {lrx_*}
+set eco_strip_cells     {HB*}
 set eco_clock_far_um    45
 set eco_clock_buffer    BUFx8_ASAP7_75t_L
 set eco_slew_margin_pct 10
 set eco_setup_margin_ps 0
-set eco_hold_margin_ps  0
+set eco_hold_margin_ps  15
+# The AXI4-Lite ports are timed against the forwarded csr_aclk, which takes
+# the slow corner's latency at the fast one in this two-corner session
+# (-117.8 ps read on csr_wready at FF where sign-off, one corner at a time,
+# reads R14e's +6.5 ps or more): their hold is sign-off's to judge
+set eco_hold_skip       {csr_*}

@@ -22,7 +22,7 @@ pins.*
 
 ![rct_top routed](doc/images/rct_top.png)
 
-*`rct_top` routed (run R14 with its ECO R14e), its M7 to M9 straps and the
+*`rct_top` routed (run R14 with its ECO R14f), its M7 to M9 straps and the
 cells' implant and outline layers left out of the picture: 560.2 x 112 um,
 the ingress and four banks as hardened blocks, the top's west region and
 the egress in the east region, the clock trunk in the south channel.*
@@ -30,13 +30,15 @@ the egress in the east region, the clock trunk in the south channel.*
 **Status: not signed off.** Every level has been taken to GDS and through
 `signoff run`, each after a functional ECO on its routed database.
 `rct_bank-eco` (run R12 with its ECO R12e) and `rct_ingress-eco` (run R13
-with its ECO R13e) give SIGNOFF PASS. `rct_top` (run R14 with its ECO R14e,
+with its ECO R13e) give SIGNOFF PASS. `rct_top` (run R14 with its ECO R14f,
 on those views) passes every check but the static drop, 3.53% on VDD and
 3.35% on VSS against 2.5%, which stands in `signoff/pending`; its verdict
-is SIGNOFF OPEN (see the table). The project's own flat timing misses setup on
-the `lrx_` inputs by 333.8 ps at SS and hold by 3.0 ps at FF, and the core
-insertion limit is missed (open items). The RTL is frozen at
-commit bcdb1ed.
+is SIGNOFF OPEN (see the table). Sign-off counts each SRAM at its Liberty
+power plus the limits' 2 mW; with the SRAMs at the specification's figures
+alone the top drops 1.35% and 1.53% (`make ir-sram`). The project's own flat
+timing now meets setup, misses hold by 9.1 ps at FF on bank 3's return
+outputs into the egress, and the core insertion and flat skew limits are
+missed (open items). The RTL is frozen at commit bcdb1ed.
 
 ## Targets and results
 
@@ -45,32 +47,32 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R13e, R14e |
-| Bench runs passing | 12 of 12 | 12 of 12 at every level | R12e, R13e, R14e |
-| Gate-level runs, top | every run | 24 of 24 | R14e |
-| Mutants, all / control, at the top | 26 of 30 / 14 of 20 | pass (survivors 2, 13 and 93 listed by the run) | R14e |
-| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14e |
-| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.4 ps / +23.2 ps / +5.0 ps (`lrx_valid` into the ingress) | R12e, R13e, R14e |
-| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.6 ps / +7.2 ps / +6.5 ps | R12e, R13e, R14e |
-| Shift-mode setup and hold, every level | 0 or more | met (top: +5,897 ps setup at SS, +6.5 ps hold at FF) | R12e, R13e, R14e |
+| Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R13e, R14f |
+| Bench runs passing | 12 of 12 | 12 of 12 at every level | R12e, R13e, R14f |
+| Gate-level runs, top | every run | 24 of 24 | R14f |
+| Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14f |
+| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14f |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.4 ps / +23.2 ps / +18.9 ps (`cpl_ready` into the egress) | R12e, R13e, R14f |
+| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.6 ps / +7.2 ps / +11.6 ps | R12e, R13e, R14f |
+| Shift-mode setup and hold, every level | 0 or more | met (top: +5,893.6 ps setup at SS, +11.6 ps hold at FF) | R12e, R13e, R14f |
 | Utilization, bank / ingress (routed) | at least 52% / 55% | 53.45% / 61.11% | `make metrics` on R12e, R13e |
-| Hold-buffer area, bank / ingress / top / total | under 10% | 6.74% / 7.47% / 7.04% / 7.03% | `make metrics` on R12e, R13e, R14e |
-| SLVT share, bank / ingress / top / total | at most 32% | 4.95% / 2.76% / 3.58% / 4.06% | `make metrics` on R12e, R13e, R14e |
+| Hold-buffer area, bank / ingress / top / total | under 10% | 6.74% / 7.47% / 7.09% / 7.04% | `make metrics` on R12e, R13e, R14f |
+| SLVT share, bank / ingress / top / total | at most 32% | 4.95% / 2.76% / 3.57% / 4.06% | `make metrics` on R12e, R13e, R14f |
 | Published partition latency at SS | inside one 70 ps window each | bank 260.5 to 304.3 ps (R12e), ingress 192.8 to 214.8 ps (R13e) | views |
 | Top trunk, entries at SS | one window | 600.1 to 622.0 ps against 618.5 ps (placement estimate) | R14 |
-| Clock-pin slew at TT | 60 ps | met at every level (ingress 49.7 ps) | R12e, R13e, R14e |
-| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R14e |
-| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% / 3.53% (VDD), 3.35% (VSS) | R12e, R13e, R14e |
-| DRC markers judged | 0 | 0 at every level | R12e, R13e, R14e |
-| LVS and routing | pass | pass at every level | R12e, R13e, R14e |
-| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R12e, R13e, R14e |
+| Clock-pin slew at TT | 60 ps | met at every level (ingress 49.7 ps) | R12e, R13e, R14f |
+| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R14f |
+| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% / 3.53% (VDD), 3.35% (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R12e, R13e, R14f; `make ir-sram` |
+| DRC markers judged | 0 | 0 at every level | R12e, R13e, R14f |
+| LVS and routing | pass | pass at every level | R12e, R13e, R14f |
+| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R12e, R13e, R14f |
 | Four-state reset simulation | no X | pass | `make reset-x` |
-| Flat timing, SS and FF, `func` and `shift` | no violation | setup -333.8 ps at SS `func` on the `lrx_` inputs; hold -3.0 ps at FF (bank 3 returns into egress entries); `shift` setup met | `make flat` on R12e, R13e, R14e |
-| Flat `clk_core` skew, every core sink | 100 ps | 97.1 ps at SS, 82.8 ps at FF | `make flat` on R14e |
-| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 672.7 / 665.9 ps at SS, 431.4 / 375.5 ps at FF | `make flat` on R14e |
-| SIGNOFF PASS at every level | required | `rct_bank-eco` R12e and `rct_ingress-eco` R13e: SIGNOFF PASS; `rct_top` R14e: SIGNOFF OPEN, 29 checks passed, `ir` open | R12e, R13e, R14e |
-| `clk_csr` against the core mean | within 50 ps | 615.5 against 597.2 ps at SS, 347.9 against 376.7 ps at FF | R14e |
-| Power, workload | -- | 283.7 mW at TT (banks 64.65 mW each, ingress 22.8 mW) | R14e |
+| Flat timing, SS and FF, `func` and `shift` | no violation | setup met (+5.1 ps at SS `func`, R14e: -333.8 ps on the `lrx_` inputs); hold -9.1 ps at FF (bank 3's returns into egress entries) | `make flat` on R12e, R13e, R14f |
+| Flat `clk_core` skew, every core sink | 100 ps | 103.2 ps at SS, 89.4 ps at FF | `make flat` on R14f |
+| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 678.8 / 665.9 ps at SS, 438.0 / 375.5 ps at FF | `make flat` on R14f |
+| SIGNOFF PASS at every level | required | `rct_bank-eco` R12e and `rct_ingress-eco` R13e: SIGNOFF PASS; `rct_top` R14f: SIGNOFF OPEN, 29 checks passed, `ir` open | R12e, R13e, R14f |
+| `clk_csr` against the core mean | within 50 ps | 615.5 against 597.2 ps at SS, 347.9 against 376.7 ps at FF (not measured again on R14f) | R14e |
+| Power, workload | -- | 283.6 mW at TT (banks 64.65 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R14f; `make ir-sram` |
 
 ## Building and testing
 
@@ -114,7 +116,8 @@ Other targets:
 |---|---|
 | `make bank-route`, `ingress-route`, `top-route` | Flow of one level to GDS |
 | `make bank-views`, `ingress-views` | Partition views: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, latency |
-| `make bank-eco`, `ingress-eco`, `top-eco` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: slew and hold; top: a far clock pin and slew) |
+| `make bank-eco`, `ingress-eco`, `top-eco` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: slew and hold; top: the `lrx_` delay cells out, hold again, a far clock pin and slew) |
+| `make ir-sram` | The top's power and drop checks of `signoff` with each partition's SRAMs at the specification's figures (diagnostic) |
 | `make handoff` | Hand-off views of every level under `build/handoff` (not final) |
 | `make bank-lanes2-synth` | Bank synthesis at `LANES = 2`, for the cell count |
 | `make lanes2-sim` | Five data runs of the bench on a `LANES = 2` copy of the RTL |
@@ -138,28 +141,25 @@ the top).
 
 ## Open items
 
-- Top static drop 3.53% (VDD) and 3.35% (VSS) against 2.5% (R14e; R10 read
-  4.60% and 3.75%). The worst nodes are the banks' centres, where the drop
-  analysis draws each partition's current from its M6 pins. M7 now stands
-  every 5.4 um. A second M9 strap of each rail under each pad was tried by
-  script after pdngen (which builds one strap of a net per pitch): VSS then
-  read 2.96%, but the analysis found VDD in pieces, the cause was not
-  found, and the straps were taken out.
-- Flat timing misses setup by 333.8 ps at SS on the 291 `lrx_` inputs
-  (R14e), while the hierarchical sign-off passes them (+5.0 ps). Flat, the
-  top's `lrx_` budget counts from the ingress registers' mean arrival (about
-  245 ps at SS), where the top's sign-off, reading the ingress as a model,
-  counts from the clock's edge; and the paths carry delay cells twice: the
-  top's own (four HB4xp67, about 440 ps at SS, put there against R11's
-  model) and the ingress's for its hold budget, which takes 40 ps from the
-  top's port path. The kit's delay cells are about three times slower at SS
-  than at FF, so one window does not hold both corners. To mend: the top
-  rebuilt on R13e's views without `lrx_` delay cells, and the ingress's
-  hold delay built of cells that scale like its clock tree. Flat hold
-  misses by 3.0 ps at FF (bank 3's returns into egress entries).
-- Core insertion 672.7 ps at SS against 595 ps (R14e; flat skew now
-  97.1 ps, within 100): 470 um of trunk at about 0.55 ps/um plus a bank tree
-  of up to 304 ps cannot meet 595 ps on this floorplan.
+- Top static drop 3.53% (VDD) and 3.35% (VSS) against 2.5% (R14e and
+  R14f). The partitions' limits give the SRAMs' power for the drop as
+  `macro_mw` (2 mW a 128x64, 1.2 mW a 64x64 instance), and sign-off adds it
+  to the register files' own Liberty power of about 5.0 mW an instance, so
+  a bank counts 64.65 mW instead of 24.75 mW. With the SRAMs at the
+  specification's figures the top drops 1.35% and 1.53% (`make ir-sram`,
+  specification section 11.3). The row stays pending until the limits and
+  the register files' power count the SRAMs once.
+- Flat hold misses by 9.1 ps at FF (R14f) from bank 3's `ret_out_ctx`
+  outputs into the egress entries, which the top's sign-off reads at
+  +45.7 ps: the bank's timing model gives the late clock-to-output delay
+  (242.5 ps in the FF view against 203.7 ps flat). R14f's ECO also rerouted
+  the clock nets beside its new cells, and 4,324 egress clock pins came back
+  2 to 10 ps later. Flat setup is met (+5.1 ps at SS): the top's `lrx_`
+  delay cells, put there against R11's model, came out in R14f's ECO.
+- Core insertion 678.8 ps at SS against 595 ps, and flat skew 103.2 ps at
+  SS against 100 ps (R14f; R14e: 672.7 and 97.1 ps): 470 um of trunk at
+  about 0.55 ps/um plus a bank tree of up to 304 ps cannot meet 595 ps on
+  this floorplan, and the ECO's rerouted clock nets added the rest.
 - The ingress's sign-off run R13e read the SDC of 17c4e92; the committed SDC
   (7a0c099) holds the `lrx_` minimum delay at 0 before the tree, which
   leaves every figure after the tree unchanged (means 143.6 to 251.2 ps).
@@ -171,8 +171,15 @@ the top).
 - Bench weakness: the link reset check leaves out the first link edge after
   the power-on reset, where two-state simulation keeps a flop's random start
   value behind a synchronizer stage that starts at 0; the asynchronous clear
-  at power-on is therefore not checked there.
+  at power-on is therefore not checked there (`tb/test_plan.rst`, section 5).
+- Mutant survivors 2, 13, 105 and 109 at the top have written reasons in
+  `tb/test_plan.rst` (section 6); survivor 93 is now caught by the drain
+  under sustained load (section 3.2). The bank's mutant run on the committed
+  files gives 28 of 30 (one survivor more than the earlier figure, in a
+  leading-zero count), not yet analysed, with three older bank survivors.
 - Design review rows B5 and B6 (counter-only and link-reset corner cases).
 - The `make` flow has not been run from a clean checkout end to end on this
   commit: R13 ran at cf95463, R14 with the flow files of 58d2bef and a941b7b,
-  and the ECOs with later scripts (run record).
+  and the ECOs with later scripts (run record). The gate-level runs with the
+  bench's new drain phases ran in R14f's sign-off (24 of 24); the
+  partitions' sign-off runs predate them.
