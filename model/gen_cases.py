@@ -1033,6 +1033,35 @@ def rounding_cases():
     return cases
 
 
+# Carry out of the adder near the top exponent. The overflow compare must
+# match 254 alone, so the big operand takes 254 and each value with one bit
+# of 254 cleared, and the two contributions always carry into the next
+# exponent. Only 254 may overflow.
+CARRY_EXPONENTS = [254, 252, 250, 246, 238, 222, 190, 126]
+CARRY_FRACTIONS = (0x40, 0x7F)
+
+
+def carry_beats(rank):
+    """Beats of one contributor. Every bank and lane sees every exponent."""
+    beats = []
+    for beat in range(8):
+        elements = []
+        for element in range(16):
+            exponent = CARRY_EXPONENTS[element // 4 + 4 * (beat // 4)]
+            sign = 0x8000 if beat % 2 else 0
+            elements.append(sign | (exponent << 7) | CARRY_FRACTIONS[rank])
+        beats.append(elements)
+    return beats
+
+
+def check_carry():
+    for exponent in CARRY_EXPONENTS:
+        values = [(exponent << 7) | fraction for fraction in CARRY_FRACTIONS]
+        result = reduce_elements(values)
+        if (result >> 7) != (0xFF if exponent == 254 else exponent + 1):
+            raise ValueError("carry case %d: model gives %04x" % (exponent, result))
+
+
 def gen_special():
     s = Script("special", 808)
 
@@ -1100,6 +1129,14 @@ def gen_special():
         for rank in range(ROUNDING_RANKS):
             for slot in range(4):
                 s.raw_packet(chunks[index], rank, slot, data[rank][slot])
+    s.drain()
+
+    # Carry near the top exponent
+    check_carry()
+    chunk = s.new_chunk()
+    s.arm(8, chunk, 2, 1)
+    for rank in range(2):
+        s.raw_packet(chunk, rank, 0, carry_beats(rank))
     s.drain()
     s.read_counters()
     s.write()

@@ -47,7 +47,7 @@ R13     cf95463     rct_ingress  sign-off             +23.0      0            -2
 R13e    ef8a364     rct_ingress  sign-off (ECO)       +23.2      0            +7.2       0         0      lrx_ budget takes 40 ps from the top, slew ECO: SIGNOFF PASS (rct_ingress-eco)
 R14     a941b7b*    rct_top      sign-off (partial)   met        0            met        0         --     scan ports under the partitions, divider tap, scan_mode repair, M7 at 5.4 um; routed clean
 R14e    ef8a364*    rct_top      sign-off (ECO)       +5.0       0            +6.5       0         0      far clock pin and slew ECO on R14: SIGNOFF OPEN, 29 passed, drop 3.53% open
-R14f    (landing)   rct_top      sign-off (ECO)       +18.9      0            +11.6      0         0      lrx_ delay cells out, hold again: SIGNOFF OPEN, 29 passed; flat setup met, flat hold -9.1 (record)
+R14f    09bad9b     rct_top      sign-off (ECO)       +18.9      0            +11.6      0         0      lrx_ delay cells out, hold again: SIGNOFF OPEN, 29 passed; flat setup met, flat hold -9.1 (record)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
