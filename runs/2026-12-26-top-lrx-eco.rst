@@ -112,3 +112,45 @@ Not checked
 The gate-level runs and mutants of the partitions were not run again with
 the new drain phases. ``clk_csr`` against the core mean was not measured on
 R14f.
+
+R14g and R14h: the ECO again, clock wires kept and bank 3's outputs held
+========================================================================
+
+From the two readings above, the ECO changed in two ways, both in
+``flow/lib/eco.tcl`` and ``flow/rct_top/eco.tcl``:
+
+- Clock nets beside a new cell keep their wires. A clock pin that loses its
+  access is routed again by the router's retry.
+- For the hold repair alone, bank 3 is derated early by 0.72
+  (``eco_hold_derate``), which makes the ECO read ``ret_out_ctx[0]`` into
+  ``u_egress.entry[3662]`` as the flat timing does (+45.7 ps became
+  +19.2 ps at 0.84, and 0.72 closes the remaining 28 ps, which the output's
+  slew and the launch clock make up).
+
+R14g ran from R14's database again, 8 threads: 799 delay cells out, 1,618
+endpoints under the 15 ps margin, 931 hold buffers, 9,259 nets routed again,
+0 markers, 5,342 s. Its partial sign-off failed ``electrical``: 42 egress D
+pins at 449.7 ps of slew at SS (limit 320), behind the new hold buffers on
+bank 3's return outputs, since the slew repair ran ahead of the hold repair.
+Every slack item passed. The ECO script now repairs slew again after hold;
+R14h is that repair alone on R14g's database (``ECO_REPAIRS=design``, 10
+threads): 3 resized, 4 buffers, 130 nets routed again.
+
+R14g's flat timing (``make flat`` on its partial sign-off's netlist and
+parasitics) is compared below with R14f's.
+
+=====================================  ================  ================
+Figure                                 R14f              R14g
+=====================================  ================  ================
+Flat setup, SS func                    +5.1 ps           +5.1 ps
+Flat hold, FF func and shift           -9.1 ps           +5.6 ps
+Flat hold, SS func                     +7.7 ps           +19.9 ps
+Flat clk_core skew SS / FF             103.2 / 89.4 ps   97.5 / 83.7 ps
+Flat insertion clk_core SS / FF        678.8 / 438.0 ps  673.1 / 432.3 ps
+Top hold-buffer area                   7.09%             7.35%
+=====================================  ================  ================
+
+The partitions' ECO sign-off runs were repeated with the bench of b1ea826
+(drain under sustained load): ``rct_bank-eco`` and ``rct_ingress-eco`` both
+SIGNOFF PASS, 28 checks each; mutants 28 of 30 and 16 of 20 in the bank, 28
+of 30 and 18 of 20 in the ingress.

@@ -20,6 +20,10 @@ if {![info exists eco_mode]} {
 if {![info exists eco_repairs]} {
   set eco_repairs {hold}
 }
+# A further round on an ECO's own database names its repairs here
+if {[info exists ::env(ECO_REPAIRS)] && $::env(ECO_REPAIRS) ne ""} {
+  set eco_repairs $::env(ECO_REPAIRS)
+}
 set ::SIGNOFF_MODE $eco_mode
 set ::clock_tree_built 1
 read_constraints
@@ -206,9 +210,23 @@ if {"hold" in $eco_repairs} {
       puts "eco: hold repair leaves out [llength $inputs] inputs and [llength $outputs] outputs ($pattern)"
     }
   }
+  # Instances whose timing model reads early paths late (eco_hold_derate:
+  # instance and early cell derate) are derated further for this repair
+  if {[info exists eco_hold_derate]} {
+    foreach {name derate} $eco_hold_derate {
+      set_timing_derate -early -cell_delay $derate [get_cells $name]
+      puts "eco: hold repair derates $name early by $derate"
+    }
+  }
   if {[set message [repair_hold -hold_margin $eco_hold_margin_ps -max_utilization 90]] ne ""} {
     error "eco: hold repair failed: $message"
   }
+}
+# Hold buffers can drive a wide fanout slowly (run R14g: 42 egress D pins
+# at 449.7 ps of slew at SS behind bank 3's return outputs), so slew is
+# repaired again after them
+if {"design" in $eco_repairs && "hold" in $eco_repairs} {
+  repair_design -slew_margin $eco_slew_margin_pct
 }
 set added 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -222,7 +240,11 @@ detailed_placement
 # Nets on the new cells lose their old wires and are routed again, and so
 # do the nets of the cells that stand beside a new cell: an untouched pin
 # next to a new buffer can lose its access point (DRT-1231) while the old
-# wire still holds it.
+# wire still holds it. Clock nets of those neighbours keep their wires:
+# rerouted, they came back longer (run R14f, flat at SS: 4,324 of the
+# egress's clock pins 2 to 10 ps later than before the ECO, clk_core skew
+# 97.1 to 103.2 ps). A clock pin left without access is routed again by the
+# retry below.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set bucket_um 2.0
@@ -236,9 +258,12 @@ foreach inst [$block getInsts] {
   set key "[expr {int([$box xMin] / ($bucket_um * $dbu))}],[expr {int([$box yMin] / ($bucket_um * $dbu))}]"
   dict lappend buckets $key $inst
 }
-proc destroy_wires {inst} {
+proc destroy_wires {inst {keep_clocks 0}} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    if {$keep_clocks && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       dict set ::destroyed [$net getName] 1
@@ -271,7 +296,7 @@ foreach inst [$block getInsts] {
       foreach other [dict get $buckets "$bx,$by"] {
         set obox [$other getBBox]
         if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-          destroy_wires $other
+          destroy_wires $other 1
         }
       }
     }

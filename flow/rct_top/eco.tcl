@@ -34,3 +34,12 @@ set eco_hold_margin_ps  15
 # (-117.8 ps read on csr_wready at FF where sign-off, one corner at a time,
 # reads R14e's +6.5 ps or more): their hold is sign-off's to judge
 set eco_hold_skip       {csr_*}
+# The bank's timing model gives each output its late clock-to-output delay
+# (bank 3's ret_out_ctx[0]: 242.5 ps in the FF view, 203.7 ps in the flat
+# netlist), so the top reads the hold of bank 3's outputs into u_egress
+# 54.1 ps better than the flat timing of R14f does (ret_out_ctx[0] into
+# u_egress.entry[3662] at FF: +45.7 ps against -8.4 ps), the output's slew
+# and the launch clock making up the rest. For the repair, bank 3's early delays are derated so
+# that the ECO reads those paths as the flat timing does. Bank 3 alone
+# drives the egress entries.
+set eco_hold_derate     {u_bank3 0.72}

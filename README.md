@@ -36,9 +36,12 @@ on those views) passes every check but the static drop, 3.53% on VDD and
 is SIGNOFF OPEN (see the table). Sign-off counts each SRAM at its Liberty
 power plus the limits' 2 mW; with the SRAMs at the specification's figures
 alone the top drops 1.35% and 1.53% (`make ir-sram`). The project's own flat
-timing now meets setup, misses hold by 9.1 ps at FF on bank 3's return
-outputs into the egress, and the core insertion and flat skew limits are
-missed (open items). The RTL is frozen at commit bcdb1ed.
+timing of R14f meets setup and misses hold by 9.1 ps at FF on bank 3's
+return outputs into the egress. The ECO of this commit mends both (R14g:
+flat setup +5.1 ps, hold +5.6 ps, skew 97.5 ps), but R14g's own sign-off
+found 42 pins over the slew limit behind its new hold buffers, and its slew
+round R14h was still routing when this was written. The core insertion
+limit is missed (open items). The RTL is frozen at commit bcdb1ed.
 
 ## Targets and results
 
@@ -67,9 +70,9 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | LVS and routing | pass | pass at every level | R12e, R13e, R14f |
 | Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R12e, R13e, R14f |
 | Four-state reset simulation | no X | pass | `make reset-x` |
-| Flat timing, SS and FF, `func` and `shift` | no violation | setup met (+5.1 ps at SS `func`, R14e: -333.8 ps on the `lrx_` inputs); hold -9.1 ps at FF (bank 3's returns into egress entries) | `make flat` on R12e, R13e, R14f |
-| Flat `clk_core` skew, every core sink | 100 ps | 103.2 ps at SS, 89.4 ps at FF | `make flat` on R14f |
-| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 678.8 / 665.9 ps at SS, 438.0 / 375.5 ps at FF | `make flat` on R14f |
+| Flat timing, SS and FF, `func` and `shift` | no violation | R14f: setup met (+5.1 ps at SS `func`, R14e: -333.8 ps on the `lrx_` inputs), hold -9.1 ps at FF (bank 3's returns into egress entries); R14g: setup +5.1 ps, hold +5.6 ps at FF | `make flat` on R12e, R13e, R14f and R14g |
+| Flat `clk_core` skew, every core sink | 100 ps | R14f: 103.2 ps at SS, 89.4 ps at FF; R14g: 97.5 ps and 83.7 ps | `make flat` on R14f and R14g |
+| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | R14f: 678.8 / 665.9 ps at SS, 438.0 / 375.5 ps at FF; R14g: 673.1 / 665.6 ps at SS | `make flat` on R14f and R14g |
 | SIGNOFF PASS at every level | required | `rct_bank-eco` R12e and `rct_ingress-eco` R13e: SIGNOFF PASS; `rct_top` R14f: SIGNOFF OPEN, 29 checks passed, `ir` open | R12e, R13e, R14f |
 | `clk_csr` against the core mean | within 50 ps | 615.5 against 597.2 ps at SS, 347.9 against 376.7 ps at FF (not measured again on R14f) | R14e |
 | Power, workload | -- | 283.6 mW at TT (banks 64.65 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R14f; `make ir-sram` |
@@ -149,17 +152,22 @@ the top).
   specification's figures the top drops 1.35% and 1.53% (`make ir-sram`,
   specification section 11.3). The row stays pending until the limits and
   the register files' power count the SRAMs once.
-- Flat hold misses by 9.1 ps at FF (R14f) from bank 3's `ret_out_ctx`
-  outputs into the egress entries, which the top's sign-off reads at
+- Flat hold missed by 9.1 ps at FF in R14f from bank 3's `ret_out_ctx`
+  outputs into the egress entries, which the top's sign-off read at
   +45.7 ps: the bank's timing model gives the late clock-to-output delay
   (242.5 ps in the FF view against 203.7 ps flat). R14f's ECO also rerouted
   the clock nets beside its new cells, and 4,324 egress clock pins came back
-  2 to 10 ps later. Flat setup is met (+5.1 ps at SS): the top's `lrx_`
-  delay cells, put there against R11's model, came out in R14f's ECO.
-- Core insertion 678.8 ps at SS against 595 ps, and flat skew 103.2 ps at
-  SS against 100 ps (R14f; R14e: 672.7 and 97.1 ps): 470 um of trunk at
-  about 0.55 ps/um plus a bank tree of up to 304 ps cannot meet 595 ps on
-  this floorplan, and the ECO's rerouted clock nets added the rest.
+  2 to 10 ps later (flat skew 103.2 ps). The ECO now keeps those clock wires
+  and derates bank 3 for its hold repair so that it reads those paths as the
+  flat timing does: R14g's flat timing meets setup (+5.1 ps) and hold
+  (+5.6 ps at FF), with skew 97.5 ps. R14g's sign-off failed `electrical`
+  (42 egress D pins at 449.7 ps of slew at SS behind the new hold buffers),
+  and the ECO now repairs slew after hold; its slew round R14h had not
+  finished routing at this commit, so R14f stays the top's last full
+  sign-off.
+- Core insertion 673.1 ps at SS against 595 ps (R14g; R14f 678.8 ps):
+  470 um of trunk at about 0.55 ps/um plus a bank tree of up to 304 ps
+  cannot meet 595 ps on this floorplan.
 - The ingress's sign-off run R13e read the SDC of 17c4e92; the committed SDC
   (7a0c099) holds the `lrx_` minimum delay at 0 before the tree, which
   leaves every figure after the tree unchanged (means 143.6 to 251.2 ps).
@@ -172,11 +180,12 @@ the top).
   the power-on reset, where two-state simulation keeps a flop's random start
   value behind a synchronizer stage that starts at 0; the asynchronous clear
   at power-on is therefore not checked there (`tb/test_plan.rst`, section 5).
-- Mutant survivors 2, 13, 105 and 109 at the top have written reasons in
-  `tb/test_plan.rst` (section 6); survivor 93 is now caught by the drain
-  under sustained load (section 3.2). The bank's mutant run on the committed
-  files gives 28 of 30 (one survivor more than the earlier figure, in a
-  leading-zero count), not yet analysed, with three older bank survivors.
+- Mutant survivors: every survivor at the top (2, 13, 105, 109), in the
+  ingress and in the bank (28, 97, 99, 102, 103) has a written reason in
+  `tb/test_plan.rst` (section 6). The top's 93 is now caught by the drain
+  under sustained load (section 3.2) and the bank's 23 by a carry near the
+  top exponent (section 3.3, bank 29 of 30). The partitions' sign-off runs
+  of this session used the bench before the carry case.
 - Design review rows B5 and B6 (counter-only and link-reset corner cases).
 - The `make` flow has not been run from a clean checkout end to end on this
   commit: R13 ran at cf95463, R14 with the flow files of 58d2bef and a941b7b,
