@@ -782,7 +782,11 @@ ingress's timing model, whose hold times carry the 40 ps. The top's port path
 is then its port buffer and wire, with a delay cell only where the model asks
 for one: the two to four delay cells that R14 put on each input against an
 older model cost up to 442 ps at SS in the flat timing (-333.8 ps, R14e) and
-came out in R14f's ECO (flat setup +5.1 ps).
+came out in the top's ECO (R14f, flat setup +5.1 ps). The partitions' timing
+models give each output its late clock-to-output delay, so the top's ECO
+derates bank 3, whose return outputs drive the egress entries directly, for
+its hold repair until it reads those paths as the flat timing does
+(R14g, flat hold +5.6 ps at FF).
 
 10. Floorplan
 =============
@@ -1138,10 +1142,11 @@ path). The delay cells are also about three times slower at SS than at FF
 of buffers is about 1.7 times slower, so a path whose hold wants a clock
 tree's latency in delay cells at FF loses about twice that in setup at SS:
 the ingress's ``lrx_`` inputs (runs R13 and R14e, section 9.1). The top's
-own delay cells on those inputs, 799 of them, came out in R14f's ECO, which
-put back 821 buffers where the ingress model and the egress's scan links
-asked for them. Measured on the routed levels (``make metrics`` on R12e,
-R13e and R14f): 6.74%, 7.47% and 7.09%, 7.04% in total.
+own delay cells on those inputs, 799 of them, came out in the top's ECO,
+which put back 931 buffers (R14g) where the ingress model, the egress's scan
+links and bank 3's return outputs asked for them. Measured on the routed
+levels (``make metrics`` on R12e, R13e and R14h): 6.74%, 7.47% and 7.35%,
+7.09% in total.
 
 At most 32% of cells may be SLVT. The flow maps LVT and RVT first and uses
 SLVT only where repair needs it. The RTL is pipelined for 12 to 14 levels of

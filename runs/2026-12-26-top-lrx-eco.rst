@@ -154,3 +154,31 @@ The partitions' ECO sign-off runs were repeated with the bench of b1ea826
 (drain under sustained load): ``rct_bank-eco`` and ``rct_ingress-eco`` both
 SIGNOFF PASS, 28 checks each; mutants 28 of 30 and 16 of 20 in the bank, 28
 of 30 and 18 of 20 in the ingress.
+
+R14h sign-off and own checks
+============================
+
+Sign-off of R14h (``--record``, 14 cores): SIGNOFF OPEN, 29 checks passed,
+``ir`` open as before (3.53% and 3.35%). ``electrical`` passes again. Its
+figures are compared below with R14f's, and the flat figures with R14g's.
+
+=====================================  ================  ================
+Figure                                 R14f              R14h
+=====================================  ================  ================
+Setup, func SS                         +18.9 ps          +19.2 ps
+Hold, func FF / TT / SS                +11.6 / +20.2 /   +13.6 / +21.7 /
+                                       +31.6 ps          +29.1 ps
+Shift setup SS, hold FF                +5,893.6 /        +5,896.5 /
+                                       +11.6 ps          +13.6 ps
+Flat setup SS func, hold FF            +5.1 / -9.1 ps    +5.1 / +5.6 ps
+Flat clk_core skew SS / FF             103.2 / 89.4 ps   97.5 / 83.7 ps
+Flat insertion clk_core SS / FF        678.8 / 438.0 ps  673.1 / 432.3 ps
+Top hold-buffer area, SLVT             7.09%, 3.57%      7.35%, 3.56%
+=====================================  ================  ================
+
+DRC 0 judged markers, LVS and routing pass, gate-level 24 of 24, mutants 28
+of 30 and 18 of 20, ``levels`` pass, power 283.6 mW. ``make ir-sram`` on
+R14h: 119.0 mW, 1.35% and 1.53%. ``make scan-sim`` passes every chain of
+both partitions and all 16 of the routed top. ``make metrics`` passes (total hold-buffer area 7.09%, SLVT
+4.05%). The flat timing now passes every check but the core insertion, whose
+row stays pending.

@@ -48,7 +48,8 @@ R13e    ef8a364     rct_ingress  sign-off (ECO)       +23.2      0            +7
 R14     a941b7b*    rct_top      sign-off (partial)   met        0            met        0         --     scan ports under the partitions, divider tap, scan_mode repair, M7 at 5.4 um; routed clean
 R14e    ef8a364*    rct_top      sign-off (ECO)       +5.0       0            +6.5       0         0      far clock pin and slew ECO on R14: SIGNOFF OPEN, 29 passed, drop 3.53% open
 R14f    09bad9b     rct_top      sign-off (ECO)       +18.9      0            +11.6      0         0      lrx_ delay cells out, hold again: SIGNOFF OPEN, 29 passed; flat setup met, flat hold -9.1 (record)
-R14g    (landing)   rct_top      sign-off (partial)   met        0            met        0         --     clock wires kept, bank 3 derated for hold repair: flat met but insertion; electrical FAIL (slew, 42 pins)
+R14g    2a96032*    rct_top      sign-off (partial)   met        0            met        0         --     clock wires kept, bank 3 derated for hold repair: flat met but insertion; electrical FAIL (slew, 42 pins)
+R14h    2a96032     rct_top      sign-off (ECO)       +19.2      0            +13.6      0         0      slew round on R14g: SIGNOFF OPEN, 29 passed, drop open; flat met but insertion (record)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -71,8 +72,9 @@ ECO ran at 8 threads with the ECO script of ef8a364, which also added
 second M9 straps; these were removed by script before its GDS (record),
 which is what the script of 17c4e92 builds. R14f's ECO ran at 8 threads
 with the flow of the commit that adds its row, and R14g's at 8 threads with
-the ECO script of the commit that adds its row, less its slew repair after
-hold (R14h, still routing then, is that round alone). The
+the ECO script of 2a96032 less its slew repair after hold; R14h is that
+repair alone on R14g's database (``ECO_REPAIRS=design``, 10 threads), so
+that R14g and R14h together stand for one ECO of 2a96032 on R14. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.
 

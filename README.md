@@ -22,7 +22,7 @@ pins.*
 
 ![rct_top routed](doc/images/rct_top.png)
 
-*`rct_top` routed (run R14 with its ECO R14f), its M7 to M9 straps and the
+*`rct_top` routed (run R14 with its ECOs R14g and R14h), its M7 to M9 straps and the
 cells' implant and outline layers left out of the picture: 560.2 x 112 um,
 the ingress and four banks as hardened blocks, the top's west region and
 the egress in the east region, the clock trunk in the south channel.*
@@ -30,18 +30,16 @@ the egress in the east region, the clock trunk in the south channel.*
 **Status: not signed off.** Every level has been taken to GDS and through
 `signoff run`, each after a functional ECO on its routed database.
 `rct_bank-eco` (run R12 with its ECO R12e) and `rct_ingress-eco` (run R13
-with its ECO R13e) give SIGNOFF PASS. `rct_top` (run R14 with its ECO R14f,
-on those views) passes every check but the static drop, 3.53% on VDD and
-3.35% on VSS against 2.5%, which stands in `signoff/pending`; its verdict
+with its ECO R13e) give SIGNOFF PASS. `rct_top` (run R14 with its ECO R14g
+and the ECO's slew round R14h, on those views) passes every check but the
+static drop, 3.53% on VDD and 3.35% on VSS against 2.5%, which stands in
+`signoff/pending`; its verdict
 is SIGNOFF OPEN (see the table). Sign-off counts each SRAM at its Liberty
 power plus the limits' 2 mW; with the SRAMs at the specification's figures
 alone the top drops 1.35% and 1.53% (`make ir-sram`). The project's own flat
-timing of R14f meets setup and misses hold by 9.1 ps at FF on bank 3's
-return outputs into the egress. The ECO of this commit mends both (R14g:
-flat setup +5.1 ps, hold +5.6 ps, skew 97.5 ps), but R14g's own sign-off
-found 42 pins over the slew limit behind its new hold buffers, and its slew
-round R14h was still routing when this was written. The core insertion
-limit is missed (open items). The RTL is frozen at commit bcdb1ed.
+timing meets setup and hold and the flat skew limit (R14h), and its other
+checks pass; only the core insertion limit is missed (open items). The RTL
+is frozen at commit bcdb1ed.
 
 ## Targets and results
 
@@ -50,32 +48,32 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R13e, R14f |
-| Bench runs passing | 12 of 12 | 12 of 12 at every level | R12e, R13e, R14f |
-| Gate-level runs, top | every run | 24 of 24 | R14f |
-| Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14f |
-| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14f |
-| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.4 ps / +23.2 ps / +18.9 ps (`cpl_ready` into the egress) | R12e, R13e, R14f |
-| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.6 ps / +7.2 ps / +11.6 ps | R12e, R13e, R14f |
-| Shift-mode setup and hold, every level | 0 or more | met (top: +5,893.6 ps setup at SS, +11.6 ps hold at FF) | R12e, R13e, R14f |
+| Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R13e, R14h |
+| Bench runs passing | 12 of 12 | 12 of 12 at every level | R12e, R13e, R14h |
+| Gate-level runs, top | every run | 24 of 24 | R14h |
+| Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14h |
+| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14h |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.4 ps / +23.2 ps / +19.2 ps (`cpl_ready` into the egress) | R12e, R13e, R14h |
+| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.6 ps / +7.2 ps / +13.6 ps | R12e, R13e, R14h |
+| Shift-mode setup and hold, every level | 0 or more | met (top: +5,896.5 ps setup at SS, +13.6 ps hold at FF) | R12e, R13e, R14h |
 | Utilization, bank / ingress (routed) | at least 52% / 55% | 53.45% / 61.11% | `make metrics` on R12e, R13e |
-| Hold-buffer area, bank / ingress / top / total | under 10% | 6.74% / 7.47% / 7.09% / 7.04% | `make metrics` on R12e, R13e, R14f |
-| SLVT share, bank / ingress / top / total | at most 32% | 4.95% / 2.76% / 3.57% / 4.06% | `make metrics` on R12e, R13e, R14f |
+| Hold-buffer area, bank / ingress / top / total | under 10% | 6.74% / 7.47% / 7.35% / 7.09% | `make metrics` on R12e, R13e, R14h |
+| SLVT share, bank / ingress / top / total | at most 32% | 4.95% / 2.76% / 3.56% / 4.05% | `make metrics` on R12e, R13e, R14h |
 | Published partition latency at SS | inside one 70 ps window each | bank 260.5 to 304.3 ps (R12e), ingress 192.8 to 214.8 ps (R13e) | views |
 | Top trunk, entries at SS | one window | 600.1 to 622.0 ps against 618.5 ps (placement estimate) | R14 |
-| Clock-pin slew at TT | 60 ps | met at every level (ingress 49.7 ps) | R12e, R13e, R14f |
-| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R14f |
-| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% / 3.53% (VDD), 3.35% (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R12e, R13e, R14f; `make ir-sram` |
-| DRC markers judged | 0 | 0 at every level | R12e, R13e, R14f |
-| LVS and routing | pass | pass at every level | R12e, R13e, R14f |
-| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R12e, R13e, R14f |
+| Clock-pin slew at TT | 60 ps | met at every level (ingress 49.7 ps) | R12e, R13e, R14h |
+| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R14h |
+| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% / 3.53% (VDD), 3.35% (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R12e, R13e, R14h; `make ir-sram` |
+| DRC markers judged | 0 | 0 at every level | R12e, R13e, R14h |
+| LVS and routing | pass | pass at every level | R12e, R13e, R14h |
+| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R12e, R13e, R14h |
 | Four-state reset simulation | no X | pass | `make reset-x` |
-| Flat timing, SS and FF, `func` and `shift` | no violation | R14f: setup met (+5.1 ps at SS `func`, R14e: -333.8 ps on the `lrx_` inputs), hold -9.1 ps at FF (bank 3's returns into egress entries); R14g: setup +5.1 ps, hold +5.6 ps at FF | `make flat` on R12e, R13e, R14f and R14g |
-| Flat `clk_core` skew, every core sink | 100 ps | R14f: 103.2 ps at SS, 89.4 ps at FF; R14g: 97.5 ps and 83.7 ps | `make flat` on R14f and R14g |
-| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | R14f: 678.8 / 665.9 ps at SS, 438.0 / 375.5 ps at FF; R14g: 673.1 / 665.6 ps at SS | `make flat` on R14f and R14g |
-| SIGNOFF PASS at every level | required | `rct_bank-eco` R12e and `rct_ingress-eco` R13e: SIGNOFF PASS; `rct_top` R14f: SIGNOFF OPEN, 29 checks passed, `ir` open | R12e, R13e, R14f |
-| `clk_csr` against the core mean | within 50 ps | 615.5 against 597.2 ps at SS, 347.9 against 376.7 ps at FF (not measured again on R14f) | R14e |
-| Power, workload | -- | 283.6 mW at TT (banks 64.65 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R14f; `make ir-sram` |
+| Flat timing, SS and FF, `func` and `shift` | no violation | met: setup +5.1 ps at SS `func` (R14e: -333.8 ps on the `lrx_` inputs), hold +5.6 ps at FF (R14h: -9.1 ps) | `make flat` on R12e, R13e, R14h |
+| Flat `clk_core` skew, every core sink | 100 ps | 97.5 ps at SS, 83.7 ps at FF | `make flat` on R14h |
+| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 673.1 / 665.9 ps at SS, 432.3 / 375.6 ps at FF | `make flat` on R14h |
+| SIGNOFF PASS at every level | required | `rct_bank-eco` R12e and `rct_ingress-eco` R13e: SIGNOFF PASS; `rct_top` R14h: SIGNOFF OPEN, 29 checks passed, `ir` open | R12e, R13e, R14h |
+| `clk_csr` against the core mean | within 50 ps | 615.5 against 597.2 ps at SS, 347.9 against 376.7 ps at FF (not measured again since) | R14e |
+| Power, workload | -- | 283.6 mW at TT (banks 64.65 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R14h; `make ir-sram` |
 
 ## Building and testing
 
@@ -90,8 +88,8 @@ The test command is:
 It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
 and `signoff run --early` at every level. `.ci/run` installs what it needs and
-calls it. From a clean clone of commit 712a482, at `THREADS=4`, it passed
-all 11 steps in about 18 minutes.
+calls it. From a clean clone of commit 2a96032, at `THREADS=4`, it passed
+all 11 steps in about 17 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
@@ -144,28 +142,15 @@ the top).
 
 ## Open items
 
-- Top static drop 3.53% (VDD) and 3.35% (VSS) against 2.5% (R14e and
-  R14f). The partitions' limits give the SRAMs' power for the drop as
+- Top static drop 3.53% (VDD) and 3.35% (VSS) against 2.5% (R14e to
+  R14h). The partitions' limits give the SRAMs' power for the drop as
   `macro_mw` (2 mW a 128x64, 1.2 mW a 64x64 instance), and sign-off adds it
   to the register files' own Liberty power of about 5.0 mW an instance, so
   a bank counts 64.65 mW instead of 24.75 mW. With the SRAMs at the
   specification's figures the top drops 1.35% and 1.53% (`make ir-sram`,
   specification section 11.3). The row stays pending until the limits and
   the register files' power count the SRAMs once.
-- Flat hold missed by 9.1 ps at FF in R14f from bank 3's `ret_out_ctx`
-  outputs into the egress entries, which the top's sign-off read at
-  +45.7 ps: the bank's timing model gives the late clock-to-output delay
-  (242.5 ps in the FF view against 203.7 ps flat). R14f's ECO also rerouted
-  the clock nets beside its new cells, and 4,324 egress clock pins came back
-  2 to 10 ps later (flat skew 103.2 ps). The ECO now keeps those clock wires
-  and derates bank 3 for its hold repair so that it reads those paths as the
-  flat timing does: R14g's flat timing meets setup (+5.1 ps) and hold
-  (+5.6 ps at FF), with skew 97.5 ps. R14g's sign-off failed `electrical`
-  (42 egress D pins at 449.7 ps of slew at SS behind the new hold buffers),
-  and the ECO now repairs slew after hold; its slew round R14h had not
-  finished routing at this commit, so R14f stays the top's last full
-  sign-off.
-- Core insertion 673.1 ps at SS against 595 ps (R14g; R14f 678.8 ps):
+- Core insertion 673.1 ps at SS against 595 ps (R14h; R14f 678.8 ps):
   470 um of trunk at about 0.55 ps/um plus a bank tree of up to 304 ps
   cannot meet 595 ps on this floorplan.
 - The ingress's sign-off run R13e read the SDC of 17c4e92; the committed SDC
@@ -190,5 +175,6 @@ the top).
 - The `make` flow has not been run from a clean checkout end to end on this
   commit: R13 ran at cf95463, R14 with the flow files of 58d2bef and a941b7b,
   and the ECOs with later scripts (run record). The gate-level runs with the
-  bench's new drain phases ran in R14f's sign-off (24 of 24); the
-  partitions' sign-off runs predate them.
+  bench of this commit ran in R14h's sign-off (24 of 24); the partitions'
+  sign-off runs of this session used the bench before the carry case of
+  64ee109.
