@@ -235,6 +235,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "eco: $added cells added by $eco_mode-mode repair ($eco_repairs)"
+# New cells keep one site free on each side: a new hold buffer that abutted
+# an untouched flip-flop left its scan-enable pin with no access point
+# (run R16's ECO: DRT-1231 on u_ebuf.entry[4442]$_DFF_P_/SE), and the old
+# cells' pin access holds only with their old neighbours
+set new_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+# (the padding command takes the timer's instances, not the database's)
+proc eco_sta_instances {insts} {
+  set found {}
+  foreach inst $insts {
+    lappend found [sta::find_instance [$inst getName]]
+  }
+  return $found
+}
+if {[llength $new_insts]} {
+  set_placement_padding -instances [eco_sta_instances $new_insts] -left 1 -right 1
+}
 detailed_placement
 
 # Nets on the new cells lose their old wires and are routed again, and so
@@ -309,28 +330,67 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -end_incremental
-# A pin that still has no access point names its net: that net loses its
-# wire too and the route runs again, at most three times. With no wire
-# taken out there is nothing to route: run R12e's ECO, one threshold swap,
-# still spent 40 minutes in the router.
+# A pin that still has no access point is named in the router's log (the
+# Tcl error holds only the message code, run R16's ECO): the new cells
+# within 2 um of its cell are moved away with two free sites on each side,
+# the nets of what moved and of its neighbours lose their wires, and the
+# route runs again, at most three times. With no wire taken out there is
+# nothing to route: run R12e's ECO, one threshold swap, still spent 40
+# minutes in the router.
+proc eco_move_new_cells_near {inst} {
+  global dbu
+  set box [$inst getBBox]
+  set reach [expr {round(2.0 * $dbu)}]
+  set near {}
+  foreach other $::new_insts {
+    set obox [$other getBBox]
+    if {[$obox xMax] >= [$box xMin] - $reach && [$obox xMin] <= [$box xMax] + $reach &&
+        [$obox yMax] >= [$box yMin] - $reach && [$obox yMin] <= [$box yMax] + $reach} {
+      lappend near $other
+    }
+  }
+  return $near
+}
 for {set attempt 1} {[dict size $destroyed] > 0} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter 64 -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
   if {$attempt >= 3 || ![llength $pins]} {
     error "eco: detailed route failed: $message"
   }
+  set moved {}
   foreach {all pin} $pins {
     set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: attempt $attempt, [$net getName] loses its wire ($pin)"
+    if {$iterm eq "NULL"} {
+      error "eco: detailed route failed on $pin, which the database does not hold: $message"
     }
+    set near [eco_move_new_cells_near [$iterm getInst]]
+    if {![llength $near]} {
+      error "eco: detailed route failed on $pin, with no new cell near it: $message"
+    }
+    puts "eco: attempt $attempt, $pin has no access point; [llength $near] new cells near it move"
+    lappend moved {*}$near
   }
+  global_route -start_incremental
+  set_placement_padding -instances [eco_sta_instances $moved] -left 2 -right 2
+  set places [dict create]
+  foreach inst $moved {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  foreach inst $moved {
+    puts "eco: [$inst getName] from [dict get $places [$inst getName]] to [$inst getLocation]"
+    destroy_wires $inst
+  }
+  foreach {all pin} $pins {
+    set inst [[$block findITerm $pin] getInst]
+    destroy_wires $inst
+  }
+  global_route -end_incremental
 }
 
 # Fill, netlist and parasitics as the final stage writes them

@@ -22,17 +22,22 @@ set clock_root_buffer    BUFx12f_ASAP7_75t_L
 set clock_tree_options {}
 set clock_balance      0
 
-# Trunk: from the west pin along the south channel to a turn point between
-# the second and third bank, back east and west in spines with a node under
-# each partition clock pin. BUFx12f stages of 53 um and BUFx16f stages of
-# 80 um both took about 0.55 ps/um at SS on M5 estimates (trials on run R6's
+# Trunk: from the west pin along the south channel to a turn point near the
+# middle of the strip, back east and west in spines with a node under each
+# partition clock pin. BUFx12f stages of 53 um and BUFx16f stages of 80 um
+# both took about 0.55 ps/um at SS on M5 estimates (trials on run R6's
 # placement), and run R14 routed the trunk on M4. With the clock on M5 to M7
 # and BUFx12f at most 90 um apart (trial T4 on R14's placement, global
 # route), the partitions' pins came at 273 to 292 ps against 355 to 362 ps,
 # and the latest sink at 611 ps against 666 ps.
+# The turn stands where the two farthest taps, the ingress's clock pin (x =
+# 64.4 um) and the east end (514 um), are the same length of trunk from the
+# pin (514 um each): at 322 um the ingress's pin was 580 um away and its
+# entry the latest, 578.6 ps at the tree stage with R15's bank views (trial
+# T5); at 289 um it came at 563.5 ps, still the latest (trial T6).
 set trunk_port         clk_core
 set trunk_y_um         4.32
-set trunk_turn_x_um    322.0
+set trunk_turn_x_um    289.0
 set trunk_east_end_um  514.0
 set trunk_west_end_um  8.0
 set trunk_step_um      90.0
