@@ -641,17 +641,20 @@ partition that still comes early gets buffers ahead of its clock pin. The
 runs that decided this are C1 to C4 and R4 in ``runs/``.
 
 The routed partitions publish the latencies below, from their clock port to
-their registers and register-file clock pins (views of the ECO runs R12e
-and R13e, which the top of run R14 reads; the top of run R10 read those of
-R9 and R8). Each range fits the 70 ps window, and the top must delay the
-ingress's pin by about 80 ps for both to share one. The bank's tree runs up
-to 304 ps against the 300 ps of the plan.
+their registers and register-file clock pins (views of runs R15e and R16e,
+which the top of run R17 reads; the top of run R14 read those of R12e and
+R13e, and the top of run R10 those of R9 and R8). Each range fits the 70 ps
+window and the plan's 300 ps; the bank's tree without the builder's delay
+chains ends 63 ps earlier than R12e's.
 
 =================  ====================  ====================  ====================
 Partition          SS (ps)               TT (ps)               FF (ps)
 =================  ====================  ====================  ====================
-``rct_bank``       260.5 to 304.3        189.2 to 225.6        149.9 to 186.0
+``rct_bank``       188.7 to 241.0        135.1 to 180.1        106.0 to 150.5
+``rct_ingress``    193.3 to 216.0        139.7 to 159.4        109.7 to 128.7
+``rct_bank`` R12e  260.5 to 304.3        189.2 to 225.6        149.9 to 186.0
 ``rct_ingress``    192.8 to 214.8        139.8 to 158.0        109.6 to 127.2
+R13e
 =================  ====================  ====================  ====================
 
 The builder's tree at the top did not meet the plan: it delayed every core
@@ -661,18 +664,19 @@ core registers (run R4). The top's trunk is therefore placed by script
 
 - A root buffer at the ``clk_core`` pin and BUFx12f stages at most 90 um
   apart (60 um up to run R14) along the south channel (y = 4.32 um) to a
-  turn point at
-  x = 322 um, between the second and third bank; from there an east and a
-  west spine of the same stages, with a node under each partition's clock
+  turn point at x = 289 um, where the ingress's clock pin (x = 64.4 um) and
+  the east end (514 um) are the same length of trunk from the pin (322 um,
+  between the second and third bank, up to run R16); from there an east and
+  a west spine of the same stages, with a node under each partition's clock
   pin, which hangs on that node.
 - The top's own registers in groups, each on a tap buffer (BUFx16f): the
   west region, the east region, each stretch of the south channel by its
   nearest node, and the clock gates of a region apart, moved first to the
   centre of the registers they clock. The divider register and the clock
   mux's test input take a tap on the net after the third trunk buffer, about
-120 um east of the pin: on the root's net (run R10) the divider register
-stood 537 ps ahead of the core mean at SS, and in ``shift``, where it is a
-port register, sign-off allows 500 ps. The tree builder then
+  120 um east of the pin: on the root's net (run R10) the divider register
+  stood 537 ps ahead of the core mean at SS, and in ``shift``, where it is a
+  port register, sign-off allows 500 ps. The tree builder then
   builds trees below the tap nets, the gated nets and ``clk_csr`` only. A
   tap net that drives a cell of the builder's buffer list is skipped by the
   builder, which left the 146 ``clk_csr`` registers of run R6 on one net

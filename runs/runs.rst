@@ -39,20 +39,28 @@ R6      53e2b26     rct_top      global route         -96.0      --           -3
 R7      cfc772c     rct_bank     sign-off             -12.1      -12.1        +7.5       0         0      planned grid: drop 0.37%, no DRC marker; smaller leaves: clock slew 86 ps (record R7-R9)
 R8      cfc772c     rct_ingress  sign-off             +34.8      0            -84.3      0         0      planned grid: drop 0.44%, no DRC marker; shift removal as R3, clock slew 97.7 ps
 R9      7831252     rct_bank     sign-off             +11.5      0            +9.0       0         0      default leaves, tree buffers upsized, slew margin: SIGNOFF PASS (lock not applicable there)
-R10     e28200f*    rct_top      sign-off             -82.2      --           -130.1     0         --     first routed top (views of R9, R8): FAIL, lrx_ hold, ports, drop, one short (record R10-R12)
+R10     e28200f*    rct_top      sign-off             -82.2      --           -130.1     0         --     first routed top (views of R9, R8): FAIL, ``lrx_`` hold, ports, drop, one short (record R10-R12)
 R11     bfda073     rct_ingress  sign-off             +46.7      0            +5.9       0         0      leaf upsizing, shift repair; SIGNOFF PASS with link ports timed from clk_link (5f4920e)
 R12     e28200f     rct_bank     sign-off             -0.5       -0.5         +7.0       0         0      hold repair with delay cells: hold area 6.6% at the tree; one input path 0.5 ps short
 R12e    7ad7444     rct_bank     sign-off (ECO)       --         --           --         0         --     functional ECO on R12 (one cell to a faster threshold)
-R13     cf95463     rct_ingress  sign-off             +23.0      0            -27.3      0         0      lrx_ hold from the clock pin: FAIL, 113 lrx_ inputs short of hold at FF (record R13-R14e)
-R13e    ef8a364     rct_ingress  sign-off (ECO)       +23.2      0            +7.2       0         0      lrx_ budget takes 40 ps from the top, slew ECO: SIGNOFF PASS (rct_ingress-eco)
+R13     cf95463     rct_ingress  sign-off             +23.0      0            -27.3      0         0      ``lrx_`` hold from the clock pin: FAIL, 113 ``lrx_`` inputs short of hold at FF (record R13-R14e)
+R13e    ef8a364     rct_ingress  sign-off (ECO)       +23.2      0            +7.2       0         0      ``lrx_`` budget takes 40 ps from the top, slew ECO: SIGNOFF PASS (rct_ingress-eco)
 R14     a941b7b*    rct_top      sign-off (partial)   met        0            met        0         --     scan ports under the partitions, divider tap, scan_mode repair, M7 at 5.4 um; routed clean
 R14e    ef8a364*    rct_top      sign-off (ECO)       +5.0       0            +6.5       0         0      far clock pin and slew ECO on R14: SIGNOFF OPEN, 29 passed, drop 3.53% open
-R14f    09bad9b     rct_top      sign-off (ECO)       +18.9      0            +11.6      0         0      lrx_ delay cells out, hold again: SIGNOFF OPEN, 29 passed; flat setup met, flat hold -9.1 (record)
+R14f    09bad9b     rct_top      sign-off (ECO)       +18.9      0            +11.6      0         0      ``lrx_`` delay cells out, hold again: SIGNOFF OPEN, 29 passed; flat setup met, flat hold -9.1 (record)
 R14g    2a96032*    rct_top      sign-off (partial)   met        0            met        0         --     clock wires kept, bank 3 derated for hold repair: flat met but insertion; electrical FAIL (slew, 42 pins)
 R14h    2a96032     rct_top      sign-off (ECO)       +19.2      0            +13.6      0         0      slew round on R14g: SIGNOFF OPEN, 29 passed, drop open; flat met but insertion (record)
 C5      --          rct_bank     clock tree (trial)   --         --           --         --        --     builder's delay chains out, late gates re-tapped, roots padded: sinks 189 to 230 ps against 239 to 292 (record C5-R16)
-T4      --          rct_top      global route (trial) --         --           --         0         --     clock on M5 to M7, 90 um trunk stages: partition pins 273 to 292 ps against 355 to 362, latest sink 611 against 666
+T4      --          rct_top      global route, trial  --         --           --         0         --     clock on M5 to M7, 90 um trunk stages: partition pins 273 to 292 ps against 355 to 362, latest sink 611 against 666
 R16     69fcbe3*    rct_ingress  sign-off             +19.1      0            +6.7       0         0      make, clean clone, no ECO: 27 passed, only ``record`` failed (R13 recorded -27.3 ps hold); ECO stopped on DRT-1231
+R15     622d452     rct_bank     sign-off             -0.3       -0.3         +7.0       0         0      tree without the builder's chains: views 188.7 to 241.0 ps at SS (R12e 260.5 to 304.3); one chain input 0.3 ps short (record R15-R17)
+R15e    545a690     rct_bank     sign-off (ECO)       +9.9       0            +7.0       0         0      functional ECO, sizes only: SIGNOFF PASS (rct_bank-eco), 28 checks
+R16     622d452     rct_ingress  sign-off             +19.1      0            +6.7       0         0      tree stage again at 622d452, same figures: SIGNOFF PASS (rct_ingress), 27 checks
+R16e    545a690     rct_ingress  ECO                  --         --           --         0         --     hold repair alone (the slew buffer stopped the router twice): no change; views 193.3 to 216.0 ps at SS
+T5      --          rct_top      global route, trial  --         --           --         0         --     on R15e's bank views: latest sink 607.5 ps (egress), bank pins 354 to 358 ps
+T6      --          rct_top      global route, trial  --         --           --         0         --     turn at 289 um: latest entry 563.5 ps at the tree stage, latest sink still 609.5 (egress leaf stage +22 ps)
+T7      --          rct_ingress  global route, trial  --         --           --         0         --     ingress tree without the builder's chains: sinks 197.2 to 221.8 ps against 214.2 to 236.2
+R17     545a690     rct_top      sign-off (partial)   met        0            met        0         --     make on R15e and R16e, before its ECO: routed clean; flat insertion 636.6 ps and skew 130.9 ps at SS (egress +50 ps on its estimate)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -79,9 +87,16 @@ the ECO script of 2a96032 less its slew repair after hold; R14h is that
 repair alone on R14g's database (``ECO_REPAIRS=design``, 10 threads), so
 that R14g and R14h together stand for one ECO of 2a96032 on R14. R15 and
 R16 ran by ``make`` in a clean clone, at the pinned counts (bank 6, ingress
-8); R16's tree stage ran at 69fcbe3, whose ``flow/lib/clocktree.tcl``
-differs from the landing commit's only in the register-file leaf choice,
-which for the ingress picks the same leaf. C5 and T4 ran in sessions of
+8); the first R16 row is its tree stage at 69fcbe3, whose
+``flow/lib/clocktree.tcl`` differs from 622d452's only in the register-file
+leaf choice; the second is that stage run again at 622d452, with the same
+figures. R15e's ECO ran first with the ECO script of 622d452 and again with
+that of 545a690, which wrote the same netlist and DEF. T5 and T6 ran at 6
+threads and T7 at 8, each in a checkout of its own. R17 ran by ``make
+top-eco`` in the same clean clone at 8 threads; its partial sign-off used a
+copy of ``signoff/rct_top.toml`` that reads the routed top before the ECO,
+with no ``[frozen]`` section, and left ``drc``, ``mutants``, ``power`` and
+``ir`` out of the row (``runs/2026-12-26-r15-r17.rst``). C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.

@@ -41,13 +41,18 @@ timing meets setup and hold and the flat skew limit (R14h), and its other
 checks pass; only the core insertion limit is missed (open items). The RTL
 is frozen at commit bcdb1ed.
 
-The clock-tree causes of that miss are now found and fixed in the flow
-(`runs/2026-12-26-clock-trees.rst`), and the partitions are being rebuilt
-by `make` from a clean clone with them. The ingress (run R16, no ECO) passes
-every sign-off check but `record`, which compares its hold slack (+6.7 ps)
-with the figure recorded for R13 (-27.3 ps); its ECO stopped on a router
-error (open items). The bank (R15) was in detailed route at landing. The
-top has not been rerun on them.
+The clock-tree causes of that miss are found and fixed in the flow
+(`runs/2026-12-26-clock-trees.rst`), and every level has been built again by
+`make` from a clean clone with them (`runs/2026-12-26-r15-r17.rst`). The
+bank (R15 with its ECO R15e) gives SIGNOFF PASS, 28 checks, with views
+that end 63 ps earlier (188.7 to 241.0 ps at SS). The ingress (R16, and
+R16e, whose ECO found nothing to repair) gives SIGNOFF PASS, 27 and 28
+checks. The top on those views (R17) routed clean; before its ECO it meets
+sign-off's setup and hold, and `make flat` on it reads a core insertion of
+636.6 ps at SS (R14h: 673.1 ps) and a core skew of 130.9 ps, both against
+their limits: the egress's gated registers come 50 ps later than the tree
+stage's estimate, while the partitions' come earlier. R17's ECO was still
+running at landing, so R14h stays the top of record.
 
 ## Targets and results
 
@@ -61,13 +66,13 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Gate-level runs, top | every run | 24 of 24 | R14h |
 | Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14h |
 | Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14h |
-| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.4 ps / +23.2 ps / +19.2 ps (`cpl_ready` into the egress) | R12e, R13e, R14h |
-| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.6 ps / +7.2 ps / +13.6 ps | R12e, R13e, R14h |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.4 ps / +23.2 ps / +19.2 ps (`cpl_ready` into the egress); new trees: +9.9 ps / +19.1 ps / met before the ECO | R12e, R13e, R14h; R15e, R16e, R17 |
+| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.6 ps / +7.2 ps / +13.6 ps; new trees: +7.0 ps / +6.7 ps / met before the ECO | R12e, R13e, R14h; R15e, R16e, R17 |
 | Shift-mode setup and hold, every level | 0 or more | met (top: +5,896.5 ps setup at SS, +13.6 ps hold at FF) | R12e, R13e, R14h |
 | Utilization, bank / ingress (routed) | at least 52% / 55% | 53.45% / 61.11% | `make metrics` on R12e, R13e |
 | Hold-buffer area, bank / ingress / top / total | under 10% | 6.74% / 7.47% / 7.35% / 7.09% | `make metrics` on R12e, R13e, R14h |
 | SLVT share, bank / ingress / top / total | at most 32% | 4.95% / 2.76% / 3.56% / 4.05% | `make metrics` on R12e, R13e, R14h |
-| Published partition latency at SS | inside one 70 ps window each | bank 260.5 to 304.3 ps (R12e), ingress 192.8 to 214.8 ps (R13e) | views |
+| Published partition latency at SS | inside one 70 ps window each | bank 260.5 to 304.3 ps (R12e), ingress 192.8 to 214.8 ps (R13e); bank 188.7 to 241.0 ps (R15e), ingress 193.3 to 216.0 ps (R16e) | views |
 | Top trunk, entries at SS | one window | 600.1 to 622.0 ps against 618.5 ps (placement estimate) | R14 |
 | Clock-pin slew at TT | 60 ps | met at every level (ingress 49.7 ps) | R12e, R13e, R14h |
 | Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R14h |
@@ -77,9 +82,9 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R12e, R13e, R14h |
 | Four-state reset simulation | no X | pass | `make reset-x` |
 | Flat timing, SS and FF, `func` and `shift` | no violation | met: setup +5.1 ps at SS `func` (R14e: -333.8 ps on the `lrx_` inputs), hold +5.6 ps at FF (R14h: -9.1 ps) | `make flat` on R12e, R13e, R14h |
-| Flat `clk_core` skew, every core sink | 100 ps | 97.5 ps at SS, 83.7 ps at FF | `make flat` on R14h |
-| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 673.1 / 665.9 ps at SS, 432.3 / 375.6 ps at FF | `make flat` on R14h |
-| SIGNOFF PASS at every level | required | `rct_bank-eco` R12e and `rct_ingress-eco` R13e: SIGNOFF PASS; `rct_top` R14h: SIGNOFF OPEN, 29 checks passed, `ir` open | R12e, R13e, R14h |
+| Flat `clk_core` skew, every core sink | 100 ps | 97.5 ps at SS, 83.7 ps at FF (R14h); 130.9 ps at SS, 100.1 ps at FF on R17 before its ECO | `make flat` on R14h; on R17, R15e, R16e |
+| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 673.1 / 665.9 ps at SS, 432.3 / 375.6 ps at FF (R14h); 636.6 / 638.8 ps at SS, 402.2 / 370.0 ps at FF on R17 before its ECO | `make flat` on R14h; on R17, R15e, R16e |
+| SIGNOFF PASS at every level | required | `rct_bank-eco` R12e and R15e, `rct_ingress-eco` R13e and R16e: SIGNOFF PASS; `rct_top` R14h: SIGNOFF OPEN, 29 checks passed, `ir` open | R12e, R13e, R14h, R15e, R16e |
 | `clk_csr` against the core mean | within 50 ps | 615.5 against 597.2 ps at SS, 347.9 against 376.7 ps at FF (not measured again since) | R14e |
 | Power, workload | -- | 283.6 mW at TT (banks 64.65 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R14h; `make ir-sram` |
 
@@ -164,13 +169,19 @@ earlier runs at the counts that the run table gives.
   Causes read on R14h (`runs/2026-12-26-clock-trees.rst`): six delay
   buffers of the tree builder (124 ps) at each bank's clock port, a gate
   re-tap that left half the bank's gates untried, the trunk routed on M4,
-  and the egress 36 ps later routed than its estimate. The flow now takes
-  the delay chains out of the bank's tree and re-taps every gate (trial C5:
-  bank sinks 189 to 230 ps against 239 to 292 ps on one placement), and
-  runs the top's clock nets on M5 to M7 with 90 um trunk stages (trial T4:
-  partition pins 67 to 87 ps earlier at global route). The partitions have
-  been rebuilt with it (R15, R16); the top has not been routed again, so
-  R14h, on the views of R12e and R13e, stays the top of record.
+  and the egress 36 ps later routed than its estimate. With the first three
+  fixed, the top on the new views (R17, before its ECO) reads 636.6 ps
+  and a core skew of 130.9 ps at SS (`make flat`): the partitions' sinks
+  come at 505.7 to 579.1 ps and the ingress's at 545.7 to 570.8 ps, but
+  the egress's at 566.0 to 636.6 ps (mean 615.9 ps), 50 ps after the tree
+  stage's estimate. On trial T6 the stage from the egress gates' second
+  buffer level to their leaves took 68.7 ps after global route against
+  46.7 ps estimated, with leaf buffers out in the south channel under
+  bank 3; the trunk balance pads to the estimate, so that error goes
+  straight into the insertion. The ingress's entry is the latest at the
+  tree stage; its tree without the builder's chains ends 14 ps earlier
+  (trial T7), not committed, since the ingress would have to be routed
+  again first (`runs/2026-12-26-r15-r17.rst`).
 - The ingress's sign-off run R13e read the SDC of 17c4e92; the committed SDC
   (7a0c099) holds the `lrx_` minimum delay at 0 before the tree, which
   leaves every figure after the tree unchanged (means 143.6 to 251.2 ps).
@@ -190,19 +201,14 @@ earlier runs at the counts that the run table gives.
   top exponent (section 3.3, bank 29 of 30). The partitions' sign-off runs
   of this session used the bench before the carry case.
 - Design review rows B5 and B6 (counter-only and link-reset corner cases).
-- The ingress's ECO on R16 stopped on DRT-1231 (`u_ebuf.entry[4442]$_DFF_P_/SE`
-  without an access point): the ECO's retry reads the pin from the error's
-  message, which holds only the code, so it gave up without taking that
-  net's wire out. Until it is mended, `make ingress-views` fails there.
-- R16's sign-off fails `record` only: `runs/signoff.csv` holds R13's hold
-  slack (-27.3 ps); a run with `--record` writes the new figures.
-- `make` from a clean checkout: the partitions are being rebuilt by `make
-  bank-views` and `make ingress-views` in a clean clone (runs R15 and R16,
-  record), the ingress's tree stage at 69fcbe3, whose `clocktree.tcl`
-  differs from the landing commit's only in the register-file leaf choice,
-  which for the ingress picks the same leaf (a `make` would still run it
-  again from its tree, since stamps follow content). The top has not been
-  run by `make` end to end: R14 ran with the flow files of 58d2bef and
-  a941b7b and its ECOs with later scripts (run record), and the committed
-  top flow (trunk on M5 to M7) has reached global route only in trial T4.
-  `FLOW_DRY_RUN=1 make TARGET` names the stages that a run would redo.
+- The ingress's ECO stopped twice on DRT-1231 at a flip-flop with no new
+  cell within 2 um of it; the cause is not found. The ECO now reads the
+  pin from the router's log and moves the new cells near it, and new ECO
+  cells keep a free site on each side; the ingress's ECO repairs hold only,
+  since R16 met sign-off's slew limits without it.
+- `make` from a clean checkout: every level was built by `make` in a clean
+  clone (R15, R16 and R17, at the pinned thread counts), the top with the
+  flow of 545a690. R17's ECO, its sign-off and the hand-off views were not
+  finished at landing; R14h (flow files of 58d2bef and a941b7b, ECOs with
+  later scripts) stays the top of record. `FLOW_DRY_RUN=1 make TARGET`
+  names the stages that a run would redo.
