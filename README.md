@@ -11,12 +11,12 @@ times), the ingress and context partition `rct_ingress`, and the top
 
 ![rct_bank routed](doc/images/rct_bank.png)
 
-*`rct_bank` routed (run R9): 86 x 100 um, eight 128x64 register files in four
+*`rct_bank` routed (run R15 with its ECO R15e): 86 x 100 um, eight 128x64 register files in four
 columns, add lanes between them, chain ports on the west and east edges.*
 
 ![rct_ingress routed](doc/images/rct_ingress.png)
 
-*`rct_ingress` routed (run R13 with its ECO R13e): 102 x 100 um, the bitmap
+*`rct_ingress` routed (run R16 with its ECO R16e): 102 x 100 um, the bitmap
 register file west of centre, the elastic buffer under the north `lrx_`
 pins.*
 
