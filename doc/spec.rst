@@ -694,8 +694,13 @@ tree of up to 304 ps and the egress 36 ps later routed than its estimate,
 R14h's core insertion came to 673.1 ps. The clock nets now run on M5 to M7,
 whose horizontal layer M6 has 12 ohm/um against M4's 20: on R14's placement
 (trial T4, global route) the partitions' pins came 67 to 87 ps earlier, and
-the bank's tree without its delay chains is shorter too. The top has not
-been routed again with both (``runs/2026-12-26-clock-trees.rst``). The clock-gate wrapper
+the bank's tree without its delay chains is shorter too
+(``runs/2026-12-26-clock-trees.rst``). The top routed with both (run R17,
+before its ECO) reads 636.6 ps of core insertion and 130.9 ps of core skew
+at SS: the partitions' sinks end at 579.1 ps, but the egress's gated
+registers come at 566.0 to 636.6 ps, 50 ps after the tree stage's
+estimate, which the trunk's pads were balanced to
+(``runs/2026-12-26-r15-r17.rst``). The clock-gate wrapper
 ``rct_icg`` gates elastic-buffer entries, egress FIFO entries and idle bank
 lanes, and its branches are balanced with the rest of their tree.
 
