@@ -129,12 +129,17 @@ Detailed route ended with no marker; the flow's final report reads setup
 -4.6 ps at SS and hold -107.5 ps at FF in its own two-corner session, as
 R14's did before its ECO. A sign-off run of the routed top before the ECO
 (a copy of ``signoff/rct_top.toml`` that reads ``build/rct_top``, with no
-``[frozen]`` section, ``-j 4``) passed ``slack`` (42 of 42), ``clocks``,
-``routing``, ``lvs``, ``equiv``, ``bench`` and ``gatesim`` (24 of 24).
-``electrical`` failed on 15 to 22 pins over the 320 ps slew limit (worst
-384.5 ps at SS, egress scan-enable and scan-in pins), which the top's ECO
-repairs; ``power`` and ``ir`` could not run, since the ingress's ECO
-sign-off was emptying its folder at that moment.
+``[frozen]`` section, ``-j 4``): 25 checks passed, among them ``slack``
+(42 of 42; setup +9.6 ps, hold +9.8 ps), ``clocks``, ``routing``, ``lvs``,
+``drc`` (0 markers judged), ``equiv``, ``bench``, ``gatesim`` (24 of 24)
+and ``mutants``. ``electrical`` failed on 15 to 22 pins over the 320 ps
+slew limit (worst 384.5 ps at SS, egress scan-enable and scan-in pins),
+which the top's ECO repairs. ``power``, ``ir`` and ``levels`` could not
+run, since the ingress's ECO sign-off was emptying its folder at that
+moment, and ``record`` has no row for the copy's name. A second run of
+``power`` and ``ir`` alone counted the ingress at its own run's 22.79 mW
+but the banks at no power at all (24.9 mW in total), so its drop is no
+measurement of the top.
 
 ``make flat`` on that run with R15e and R16e (``FLAT_RUN_rct_top``):
 

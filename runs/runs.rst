@@ -60,7 +60,7 @@ R16e    545a690     rct_ingress  ECO                  --         --           --
 T5      --          rct_top      global route, trial  --         --           --         0         --     on R15e's bank views: latest sink 607.5 ps (egress), bank pins 354 to 358 ps
 T6      --          rct_top      global route, trial  --         --           --         0         --     turn at 289 um: latest entry 563.5 ps at the tree stage, latest sink still 609.5 (egress leaf stage +22 ps)
 T7      --          rct_ingress  global route, trial  --         --           --         0         --     ingress tree without the builder's chains: sinks 197.2 to 221.8 ps against 214.2 to 236.2
-R17     545a690     rct_top      sign-off (partial)   met        0            met        0         --     make on R15e and R16e, before its ECO: routed clean; flat insertion 636.6 ps and skew 130.9 ps at SS (egress +50 ps on its estimate)
+R17     545a690     rct_top      sign-off (partial)   +9.6       0            +9.8       0         0      make on R15e and R16e, before its ECO: routed clean; flat insertion 636.6 ps and skew 130.9 ps at SS (egress +50 ps on its estimate)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -95,8 +95,8 @@ that of 545a690, which wrote the same netlist and DEF. T5 and T6 ran at 6
 threads and T7 at 8, each in a checkout of its own. R17 ran by ``make
 top-eco`` in the same clean clone at 8 threads; its partial sign-off used a
 copy of ``signoff/rct_top.toml`` that reads the routed top before the ECO,
-with no ``[frozen]`` section, and left ``drc``, ``mutants``, ``power`` and
-``ir`` out of the row (``runs/2026-12-26-r15-r17.rst``). C5 and T4 ran in sessions of
+with no ``[frozen]`` section; its ``power``, ``ir`` and ``levels`` could not
+run (``runs/2026-12-26-r15-r17.rst``). C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.

@@ -66,8 +66,8 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Gate-level runs, top | every run | 24 of 24 | R14h |
 | Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14h |
 | Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14h |
-| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.4 ps / +23.2 ps / +19.2 ps (`cpl_ready` into the egress); new trees: +9.9 ps / +19.1 ps / met before the ECO | R12e, R13e, R14h; R15e, R16e, R17 |
-| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.6 ps / +7.2 ps / +13.6 ps; new trees: +7.0 ps / +6.7 ps / met before the ECO | R12e, R13e, R14h; R15e, R16e, R17 |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.4 ps / +23.2 ps / +19.2 ps (`cpl_ready` into the egress); new trees: +9.9 ps / +19.1 ps / +9.6 ps before the ECO | R12e, R13e, R14h; R15e, R16e, R17 |
+| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.6 ps / +7.2 ps / +13.6 ps; new trees: +7.0 ps / +6.7 ps / +9.8 ps before the ECO | R12e, R13e, R14h; R15e, R16e, R17 |
 | Shift-mode setup and hold, every level | 0 or more | met (top: +5,896.5 ps setup at SS, +13.6 ps hold at FF) | R12e, R13e, R14h |
 | Utilization, bank / ingress (routed) | at least 52% / 55% | 53.45% / 61.11% | `make metrics` on R12e, R13e |
 | Hold-buffer area, bank / ingress / top / total | under 10% | 6.74% / 7.47% / 7.35% / 7.09% | `make metrics` on R12e, R13e, R14h |
