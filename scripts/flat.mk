@@ -50,3 +50,34 @@ flat-fails:
 	@grep -Eq '^flat SS +func +unannotated_nets_u_bank0 +[1-9][0-9]* .* FAIL$$' $(FLAT_BUILD)/fails/SS_func.log \
 	  || { echo "flat-fails: the run failed for another reason"; exit 1; }
 	@echo "flat-fails: PASS (cut bank parasitics were refused)"
+
+# -----------------------------------------------------------------------------
+# Trunk entries: flat late arrivals against the tree stage's estimates
+# -----------------------------------------------------------------------------
+# Each entry of the top's trunk balance, its mean in the flat run's clock
+# report and the estimate that the balance closed on (flow/lib/trunk_means.tcl);
+# the difference is what flow/rct_top/clock.tcl may give the next balance.
+# TRUNK_BUILD is the routed top whose taps name the entries.
+
+.PHONY: trunk-means trunk-means-fails
+TRUNK_BUILD ?= $(CURDIR)/build/rct_top
+trunk_means_run = FLOW_LEVEL=rct_top FLOW_BUILD=$(TRUNK_BUILD) FLOW_ROOT=$(CURDIR) FLAT_CLOCK_RPT=$(1) \
+  timeout 1200 openroad -no_init -no_splash -exit -threads 2 flow/lib/trunk_means.tcl > $(2) 2>&1
+
+trunk-means:
+	@test -s $(FLAT_BUILD)/SS_func.clock.rpt || { echo "trunk-means: no $(FLAT_BUILD)/SS_func.clock.rpt"; exit 1; }
+	@$(call trunk_means_run,$(abspath $(FLAT_BUILD))/SS_func.clock.rpt,$(FLAT_BUILD)/trunk_means.log) \
+	  || { tail -n 5 $(FLAT_BUILD)/trunk_means.log; echo "trunk-means: FAIL"; exit 1; }
+	@cp $(TRUNK_BUILD)/reports/trunk_means.txt $(FLAT_BUILD)/trunk_means.txt && cat $(FLAT_BUILD)/trunk_means.txt
+
+# The clock report cut to its first 1000 sinks leaves entries without their
+# sinks, which must stop the run
+trunk-means-fails:
+	@mkdir -p $(FLAT_BUILD)/fails
+	@test -s $(FLAT_BUILD)/SS_func.clock.rpt || { echo "trunk-means-fails: no $(FLAT_BUILD)/SS_func.clock.rpt"; exit 1; }
+	@head -n 1001 $(FLAT_BUILD)/SS_func.clock.rpt > $(FLAT_BUILD)/fails/SS_func_cut.clock.rpt
+	@if $(call trunk_means_run,$(abspath $(FLAT_BUILD))/fails/SS_func_cut.clock.rpt,$(FLAT_BUILD)/fails/trunk_means.log); then \
+	  echo "trunk-means-fails: the run passed on a cut clock report"; exit 1; fi
+	@grep -Eq 'is not in the flat clock report|no sink for' $(FLAT_BUILD)/fails/trunk_means.log \
+	  || { tail -n 5 $(FLAT_BUILD)/fails/trunk_means.log; echo "trunk-means-fails: the run failed for another reason"; exit 1; }
+	@echo "trunk-means-fails: PASS (a cut clock report was refused)"

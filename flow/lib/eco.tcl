@@ -224,8 +224,13 @@ if {"hold" in $eco_repairs} {
 }
 # Hold buffers can drive a wide fanout slowly (run R14g: 42 egress D pins
 # at 449.7 ps of slew at SS behind bank 3's return outputs), so slew is
-# repaired again after them
+# repaired again after them. The nets that the repairs created have no
+# parasitics in this session (EST-0027: wire load models), which left
+# R17e's hold5404 driving five pins at 330.7 ps of slew at SS in sign-off
+# against 320 ps, with a 10% margin here: this last repair therefore reads
+# every net's placement estimate.
 if {"design" in $eco_repairs && "hold" in $eco_repairs} {
+  estimate_parasitics -placement
   repair_design -slew_margin $eco_slew_margin_pct
 }
 set added 0

@@ -389,15 +389,38 @@ proc trunk_tap_pins {} {
   return $result
 }
 
+# Parasitics of the balance: placement estimates, or global routes once the
+# trunk has been routed globally (rebalance_trunk_grt)
+set ::trunk_parasitics placement
+proc trunk_estimate {} {
+  # "none" reads the parasitics loaded (a routed top's SPEF)
+  if {$::trunk_parasitics ne "none"} {
+    estimate_parasitics -$::trunk_parasitics
+  }
+  sta::worst_slack_cmd max
+}
+
+# An entry's correction (trunk_entry_correction_ps of the level's
+# clock.tcl): what routing added to its estimate in an earlier run
+proc trunk_correction {name} {
+  if {$::trunk_parasitics eq "placement" && [info exists ::trunk_entry_correction_ps]
+      && [dict exists $::trunk_entry_correction_ps $name]} {
+    return [dict get $::trunk_entry_correction_ps $name]
+  }
+  return 0.0
+}
+proc trunk_corrected {name mean} {
+  return [expr {$mean + [trunk_correction $name]}]
+}
+
 proc trunk_entries {port} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  trunk_estimate
   set entries {}
   foreach entry [block_clock_pins $port] {
     lassign $entry inst_name master
     lappend entries [list $inst_name [list [sta::find_pin $inst_name/$port]] \
-      [expr {[pin_latency_ps $inst_name/$port] + [block_latency_ps $master ss]}]]
+      [trunk_corrected $inst_name [expr {[pin_latency_ps $inst_name/$port] + [block_latency_ps $master ss]}]]]
   }
   if {![info exists ::trunk_pins]} {
     set ::trunk_pins [trunk_tap_pins]
@@ -427,11 +450,11 @@ proc trunk_entries {port} {
       if {![llength $loads]} {
         error "trunk: the clock mux drives no load"
       }
-      lappend entries [list $group $loads [group_mean_ps $pins]]
+      lappend entries [list $group $loads [trunk_corrected $group [group_mean_ps $pins]]]
       continue
     }
     lappend entries [list $group [list [sta::find_pin [$inst getName]/[[$in getMTerm] getName]]] \
-      [group_mean_ps $pins]]
+      [trunk_corrected $group [group_mean_ps $pins]]]
   }
   return $entries
 }
@@ -481,18 +504,17 @@ proc trunk_unbuffer {inst} {
 }
 
 proc trunk_entry_mean {name} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  trunk_estimate
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-    return [expr {[pin_latency_ps $name/$::trunk_port] + [block_latency_ps [[$inst getMaster] getName] ss]}]
+    return [trunk_corrected $name [expr {[pin_latency_ps $name/$::trunk_port] + [block_latency_ps [[$inst getMaster] getName] ss]}]]
   }
   foreach tap $::trunk_taps {
     lassign $tap group inst_name
     if {$group eq $name} {
       set key [expr {$group eq "divider" ? "divider" : $inst_name}]
-      return [group_mean_ps [dict get $::trunk_pins $key]]
+      return [trunk_corrected $name [group_mean_ps [dict get $::trunk_pins $key]]]
     }
   }
   error "trunk: no entry $name"
@@ -570,8 +592,22 @@ proc balance_trunk {port} {
   }
   foreach entry [trunk_entries $port] {
     lassign $entry name pins mean
-    lappend report [format "trunk: %-28s %.1f ps" $name $mean]
+    if {[trunk_correction $name] != 0.0} {
+      lappend report [format "trunk: %-28s %.1f ps (estimate %.1f ps)" $name $mean \
+        [expr {$mean - [trunk_correction $name]}]]
+    } else {
+      lappend report [format "trunk: %-28s %.1f ps" $name $mean]
+    }
   }
   lappend report "trunk: $pads pad buffers"
   return $report
+}
+
+# Each entry's mean, by name
+proc trunk_means {port} {
+  set means [dict create]
+  foreach entry [trunk_entries $port] {
+    dict set means [lindex $entry 0] [lindex $entry 2]
+  }
+  return $means
 }

@@ -60,6 +60,35 @@ set trunk_group_nodes  {divider trunk_net_2}
 set trunk_tolerance_ps 8.0
 set trunk_pad_buffers  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_pad_max      6
+# Each entry's correction to the tree stage's estimate, in ps: its mean in
+# the flat timing of the assembled design (late arrival at SS, derates in)
+# less the estimate that the balance closed on, for the routed top of run
+# R17 before its ECO (flow/lib/trunk_means.tcl on make flat's
+# SS_func.clock.rpt; the run's record gives the table). The balance reads
+# midway arrivals and each partition at its published mean: there the top's
+# own registers came 32 to 50 ps later in flat timing and the partitions' 10
+# to 27 ps earlier, which made R17's flat core skew 130.9 ps. The divider's
+# entry is the mean of the clk_csr registers. R17's partition views counted
+# the clock port's driving cell into their latency; the views written
+# without it publish means 26.8 ps (bank) and 29.0 ps (ingress) lower at SS,
+# so the partitions' corrections here are R17's (-20.0, -18.5, -14.6, -26.5
+# and -10.3 ps) plus that difference.
+set trunk_entry_correction_ps {
+  u_bank0               6.8
+  u_bank1               8.3
+  u_bank2              12.2
+  u_bank3               0.3
+  u_ingress            18.7
+  east                 31.7
+  at_trunk_west_net_0  39.3
+  at_trunk_west_net_3  36.4
+  at_trunk_west_net_4  32.8
+  at_trunk_east_net_2  33.8
+  east_gates           50.4
+  west                 33.0
+  divider              77.1
+  at_trunk_east_net_0  39.7
+}
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # A tap net's load that is a cell of that list (the csr_aclk port buffer)
 # takes this cell instead, so that the builder does not skip the net
