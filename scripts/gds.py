@@ -72,5 +72,11 @@ for cell in result.each_cell():
 if errors:
     fail(f"{errors} errors, nothing written")
 
-result.write(out)
+# No date in the library header: a layout streamed again from the same
+# database then gives the same file, which sign-off's levels check compares
+# by digest (run R17e: the bank's GDS, streamed again after its sign-off,
+# differed only in its date)
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(out, save)
 print(f"gds: wrote {out} with {result.cells()} cells")

@@ -13,7 +13,8 @@
 #
 # Settings (flow/LEVEL/clock.tcl): trunk_port, trunk_y_um, trunk_turn_x_um,
 # trunk_step_um, trunk_buffer, trunk_tap_buffer, trunk_regions,
-# trunk_divider, trunk_tolerance_ps, trunk_pad_buffer, trunk_pad_max.
+# trunk_divider, trunk_tolerance_ps, trunk_pad_buffer, trunk_pad_max,
+# trunk_entry_correction_ps, trunk_gate_tap_max (unset: one tap a region).
 
 proc trunk_um {value} {
   return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -250,6 +251,28 @@ proc build_trunk {} {
     }
   }
 
+  # A region's clock gates split over taps of at most trunk_gate_tap_max
+  # gates each, in bands of y (trial T8: the east region's 21 gates on one
+  # BUFx16f loaded it with 52.7 fF late at SS)
+  if {[info exists ::trunk_gate_tap_max] && $::trunk_gate_tap_max > 0} {
+    set split [dict create]
+    dict for {group pins} $groups {
+      if {![string match *_gates $group] || [llength $pins] <= $::trunk_gate_tap_max} {
+        dict set split $group $pins
+        continue
+      }
+      set sorted [lsort -real -index 1 [lmap iterm $pins {
+        list $iterm [lindex [trunk_iterm_xy $iterm] 1]}]]
+      set count [expr {int(ceil([llength $pins] / double($::trunk_gate_tap_max)))}]
+      set size [expr {int(ceil([llength $pins] / double($count)))}]
+      for {set k 0} {$k < $count} {incr k} {
+        dict set split ${group}_$k [lmap item [lrange $sorted [expr {$k * $size}] [expr {($k + 1) * $size - 1}]] {
+          lindex $item 0}]
+      }
+    }
+    set groups $split
+  }
+
   set tree_nets {}
   set taps {}
   dict for {group pins} $groups {
@@ -284,7 +307,7 @@ proc build_trunk {} {
     foreach iterm $pins {
       $iterm connect $out
     }
-    if {$group ne "divider" && ![string match *_gates $group]} {
+    if {$group ne "divider" && ![string match *_gates $group] && ![string match *_gates_* $group]} {
       lappend tree_nets $out
     }
     lappend taps [list $group [$tap getName]]
@@ -389,8 +412,8 @@ proc trunk_tap_pins {} {
   return $result
 }
 
-# Parasitics of the balance: placement estimates, or global routes once the
-# trunk has been routed globally (rebalance_trunk_grt)
+# Parasitics of the balance: placement estimates; "none" for a session that
+# has read a routed top's parasitics (flow/lib/trunk_means.tcl)
 set ::trunk_parasitics placement
 proc trunk_estimate {} {
   # "none" reads the parasitics loaded (a routed top's SPEF)
