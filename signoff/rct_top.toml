@@ -7,12 +7,13 @@ design  = "design.json"
 
 [files]
 synth = "build/rct_top/1_synth.v"
-odb   = "build/rct_top_eco/6_final.odb"
-gds   = "build/rct_top_eco/6_final.gds"
+odb   = "build/rct_top_eco2/6_final.odb"
+gds   = "build/rct_top_eco2/6_final.gds"
 
 # The ECO on the routed top (flow/rct_top/eco.tcl) takes the delay cells off
-# the lrx_ inputs, repairs hold again and adds one clock buffer and a few
-# repeaters and sizes
+# the lrx_ inputs, repairs hold again and adds clock buffers, repeaters and
+# sizes; its hold round (make top-eco-hold) repairs hold once more on the
+# routed ECO
 [frozen]
 start  = "build/rct_top/6_final.odb"
 keep   = ["logic", "pins", "outline"]
