@@ -642,20 +642,34 @@ runs that decided this are C1 to C4 and R4 in ``runs/``.
 
 The routed partitions publish the latencies below, from their clock port to
 their registers and register-file clock pins (views of runs R15e and R16e,
-which the top of run R17 reads; the top of run R14 read those of R12e and
-R13e, and the top of run R10 those of R9 and R8). Each range fits the 70 ps
-window and the plan's 300 ps; the bank's tree without the builder's delay
-chains ends 63 ps earlier than R12e's.
+written without a driving cell on the clock ports, which the top of run
+R19 reads; the top of run R17 read the same layouts' views with it, the
+top of run R14 those of R12e and R13e, and the top of run R10 those of R9
+and R8). Each range fits the 70 ps window and the plan's 300 ps; the
+bank's tree without the builder's delay chains ends 63 ps earlier than
+R12e's.
 
 =================  ====================  ====================  ====================
 Partition          SS (ps)               TT (ps)               FF (ps)
 =================  ====================  ====================  ====================
-``rct_bank``       188.7 to 241.0        135.1 to 180.1        106.0 to 150.5
-``rct_ingress``    193.3 to 216.0        139.7 to 159.4        109.7 to 128.7
+``rct_bank``       161.8 to 214.2        120.2 to 165.2        96.6 to 141.1
+``rct_ingress``    164.3 to 186.9        123.9 to 142.7        99.6 to 118.1
+``rct_bank``,      188.7 to 241.0        135.1 to 180.1        106.0 to 150.5
+with the driver
+``rct_ingress``,   193.3 to 216.0        139.7 to 159.4        109.7 to 128.7
+with the driver
 ``rct_bank`` R12e  260.5 to 304.3        189.2 to 225.6        149.9 to 186.0
 ``rct_ingress``    192.8 to 214.8        139.8 to 158.0        109.6 to 127.2
 R13e
 =================  ====================  ====================  ====================
+
+The partitions' constraints give every input a BUFx4 driving cell, which the
+views' session once left on the clock ports (``set_drive 0`` does not
+remove it). It added 19 to 29 ps to the published latency and to every arc
+of the timing models, so that the top read the hold of bank outputs 20 ps
+or more better than the flat timing did (run R17). The views now read the
+constraints with the driving cell applied to the other inputs only
+(``flow/lib/views.tcl``, ``runs/2026-12-26-r17e-r19.rst``).
 
 The builder's tree at the top did not meet the plan: it delayed every core
 sink to about 900 ps and put the ``clk_csr`` registers 635 ps after the
@@ -684,7 +698,11 @@ core registers (run R4). The top's trunk is therefore placed by script
 - Each entry (a partition's pin plus its published mean, or a tap's
   registers' mean) is padded with buffers, one at a time and each the
   slowest of four cells that does not overshoot, up to the latest core
-  entry of the first round. The divider's pads go behind the test mux, on
+  entry of the first round. Arrivals are midway between early and late,
+  on placement estimates; each entry adds its correction
+  (``trunk_entry_correction_ps``): its mean in the flat timing of an
+  earlier routed top (late arrivals, derates included) less the estimate
+  that the balance closed on there, read by ``make trunk-means``. The divider's pads go behind the test mux, on
   the ``clk_csr`` root, so that the divider register stays at the root and
   ``csr_aclk`` and the ``clk_csr`` registers move together (run R10).
 
@@ -700,7 +718,19 @@ before its ECO) reads 636.6 ps of core insertion and 130.9 ps of core skew
 at SS: the partitions' sinks end at 579.1 ps, but the egress's gated
 registers come at 566.0 to 636.6 ps, 50 ps after the tree stage's
 estimate, which the trunk's pads were balanced to
-(``runs/2026-12-26-r15-r17.rst``). The clock-gate wrapper
+(``runs/2026-12-26-r15-r17.rst``). The balance reads midway arrivals, and
+flat timing judges late ones: at the top's gated registers the two lie 40
+ps or more apart (the clock gates' pin capacitance differs by about 40%
+between early and late), at the partitions' pins about 20 ps. Each entry
+therefore takes a correction read from the flat timing of an earlier run
+(``make trunk-means``). On R17's corrections and the views without the
+clock driver, the top of run R19 with its ECO reads a core skew of 91.8
+ps at SS and 64.1 ps at FF, within the limit, and a core insertion of
+629.8 ps at SS (``runs/2026-12-26-r17e-r19.rst``): bank 0 came 16.7 ps
+after the target of 586.1 ps, and even with every entry on that target,
+the east region's gated registers with no pad, the bank's own spread of
+27 ps above its mean would put its latest sinks at about 613 ps. Splitting that region's 21 clock gates over three
+taps brings them 13 to 16 ps earlier at the tree stage (trial T8). The clock-gate wrapper
 ``rct_icg`` gates elastic-buffer entries, egress FIFO entries and idle bank
 lanes, and its branches are balanced with the rest of their tree.
 

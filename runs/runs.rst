@@ -61,6 +61,10 @@ T5      --          rct_top      global route, trial  --         --           --
 T6      --          rct_top      global route, trial  --         --           --         0         --     turn at 289 um: latest entry 563.5 ps at the tree stage, latest sink still 609.5 (egress leaf stage +22 ps)
 T7      --          rct_ingress  global route, trial  --         --           --         0         --     ingress tree without the builder's chains: sinks 197.2 to 221.8 ps against 214.2 to 236.2
 R17     545a690     rct_top      sign-off (partial)   +9.6       0            +9.8       0         0      make on R15e and R16e, before its ECO: routed clean; flat insertion 636.6 ps and skew 130.9 ps at SS (egress +50 ps on its estimate)
+R17e    545a690     rct_top      sign-off (ECO)       +22.6      0            +14.2      0         0      SIGNOFF FAIL, 27 passed: slew 330.7 ps on one ECO net, bank GDS re-streamed (levels); flat insertion 636.0, skew 130.3 ps (record R17e-R19)
+T8      --          rct_top      tree stage, trial    --         --           --         --        --     east region's 21 gates on three taps: egress late mean 561.6 to 564.4 ps against 577.5 ps (placement estimate)
+R19     03c0ed6     rct_top      detailed route       +30.7      0            --         0         --     views without the clock driver, balance on R17's flat corrections: routed clean, 1,231 hold buffers at the tree (3.28%) (record)
+R19e    03c0ed6     rct_top      sign-off (ECO)       +52.2      0            -2.1       0         0      SIGNOFF FAIL, 28 passed: hold -2.1 ps at FF on one scan input behind an ECO clock buffer; flat skew 91.8 ps, insertion 629.8 ps
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -96,7 +100,14 @@ threads and T7 at 8, each in a checkout of its own. R17 ran by ``make
 top-eco`` in the same clean clone at 8 threads; its partial sign-off used a
 copy of ``signoff/rct_top.toml`` that reads the routed top before the ECO,
 with no ``[frozen]`` section; its ``power``, ``ir`` and ``levels`` could not
-run (``runs/2026-12-26-r15-r17.rst``). C5 and T4 ran in sessions of
+run (``runs/2026-12-26-r15-r17.rst``). R17e's ECO ran by ``make top-eco``
+in that clone; its ``levels`` and ``ir`` were judged again (``--only``)
+after the bank's ECO sign-off was repeated on the GDS that its views hold.
+R19 ran the top's stages from the floorplan by the stage commands of
+``make top-eco`` at 8 threads, in a checkout of its own with copies of
+the partitions' builds, whose views alone were written again; T8 ran at 3
+threads on R19's placement (``runs/2026-12-26-r17e-r19.rst``). R19's setup is the flow's own final
+report. C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.

@@ -22,37 +22,36 @@ pins.*
 
 ![rct_top routed](doc/images/rct_top.png)
 
-*`rct_top` routed (run R14 with its ECOs R14g and R14h), its M7 to M9 straps and the
+*`rct_top` routed (run R19 with its ECO R19e), its M7 to M9 straps and the
 cells' implant and outline layers left out of the picture: 560.2 x 112 um,
 the ingress and four banks as hardened blocks, the top's west region and
 the egress in the east region, the clock trunk in the south channel.*
 
 **Status: not signed off.** Every level has been taken to GDS and through
-`signoff run`, each after a functional ECO on its routed database.
-`rct_bank-eco` (run R12 with its ECO R12e) and `rct_ingress-eco` (run R13
-with its ECO R13e) give SIGNOFF PASS. `rct_top` (run R14 with its ECO R14g
-and the ECO's slew round R14h, on those views) passes every check but the
-static drop, 3.53% on VDD and 3.35% on VSS against 2.5%, which stands in
-`signoff/pending`; its verdict
-is SIGNOFF OPEN (see the table). Sign-off counts each SRAM at its Liberty
-power plus the limits' 2 mW; with the SRAMs at the specification's figures
-alone the top drops 1.35% and 1.53% (`make ir-sram`). The project's own flat
-timing meets setup and hold and the flat skew limit (R14h), and its other
-checks pass; only the core insertion limit is missed (open items). The RTL
-is frozen at commit bcdb1ed.
+`signoff run`, each after a functional ECO on its routed database. The
+partitions of record are the bank R15 with its ECO R15e and the ingress
+R16 with its ECO R16e, built by `make` in a clean clone: `rct_bank-eco`
+and `rct_ingress-eco` give SIGNOFF PASS (28 checks each). The top of record
+is R19 with its ECO R19e (`runs/2026-12-26-r17e-r19.rst`): SIGNOFF FAIL,
+28 checks passed; `slack` misses hold by 2.1 ps at FF on one scan input
+behind a clock buffer that the ECO itself added, and `ir` stays open under
+its pending row (3.53% on VDD and 3.35% on VSS against 2.5%; sign-off
+counts each SRAM at its Liberty power plus the limits' 2 mW, and with the
+SRAMs at the specification's figures alone the top drops 1.35% and 1.53%,
+`make ir-sram`). A hold round on the routed ECO (`make top-eco-hold`,
+R19h) repairs that endpoint; it was still routing at landing, and its
+sign-off was not run. The RTL is frozen at commit bcdb1ed.
 
-The clock-tree causes of that miss are found and fixed in the flow
-(`runs/2026-12-26-clock-trees.rst`), and every level has been built again by
-`make` from a clean clone with them (`runs/2026-12-26-r15-r17.rst`). The
-bank (R15 with its ECO R15e) gives SIGNOFF PASS, 28 checks, with views
-that end 63 ps earlier (188.7 to 241.0 ps at SS). The ingress (R16, and
-R16e, whose ECO found nothing to repair) gives SIGNOFF PASS, 27 and 28
-checks. The top on those views (R17) routed clean; before its ECO it meets
-sign-off's setup and hold, and `make flat` on it reads a core insertion of
-636.6 ps at SS (R14h: 673.1 ps) and a core skew of 130.9 ps, both against
-their limits: the egress's gated registers come 50 ps later than the tree
-stage's estimate, while the partitions' come earlier. R17's ECO was still
-running at landing, so R14h stays the top of record.
+The project's own flat timing of R19e meets setup, the flat skew limit at
+both corners (91.8 ps at SS, 64.1 ps at FF) and hold but for that one
+endpoint (-2.1 ps at FF); the core insertion, 629.8 ps at SS against
+595 ps, is the open target (R17e: 636.0 ps with 130.3 ps of skew; R14h:
+673.1 ps). Two causes of R17's skew were found and fixed: the partitions'
+views counted the clock port's driving cell into their latency and their
+timing arcs, and the trunk balance read midway arrivals where flat timing
+judges late ones, 32 to 50 ps apart at the top's gated registers. The
+balance now adds to each entry its correction from an earlier run's flat
+timing (`make trunk-means`).
 
 ## Targets and results
 
@@ -63,30 +62,30 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 |---|---|---|---|
 | Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R13e, R14h |
 | Bench runs passing | 12 of 12 | 12 of 12 at every level | R12e, R13e, R14h |
-| Gate-level runs, top | every run | 24 of 24 | R14h |
+| Gate-level runs, top | every run | 24 of 24 | R14h, R17e, R19e |
 | Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14h |
 | Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14h |
-| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.4 ps / +23.2 ps / +19.2 ps (`cpl_ready` into the egress); new trees: +9.9 ps / +19.1 ps / +9.6 ps before the ECO | R12e, R13e, R14h; R15e, R16e, R17 |
-| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +6.6 ps / +7.2 ps / +13.6 ps; new trees: +7.0 ps / +6.7 ps / +9.8 ps before the ECO | R12e, R13e, R14h; R15e, R16e, R17 |
-| Shift-mode setup and hold, every level | 0 or more | met (top: +5,896.5 ps setup at SS, +13.6 ps hold at FF) | R12e, R13e, R14h |
-| Utilization, bank / ingress (routed) | at least 52% / 55% | 53.45% / 61.11% | `make metrics` on R12e, R13e |
-| Hold-buffer area, bank / ingress / top / total | under 10% | 6.74% / 7.47% / 7.35% / 7.09% | `make metrics` on R12e, R13e, R14h |
-| SLVT share, bank / ingress / top / total | at most 32% | 4.95% / 2.76% / 3.56% / 4.05% | `make metrics` on R12e, R13e, R14h |
-| Published partition latency at SS | inside one 70 ps window each | bank 260.5 to 304.3 ps (R12e), ingress 192.8 to 214.8 ps (R13e); bank 188.7 to 241.0 ps (R15e), ingress 193.3 to 216.0 ps (R16e) | views |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +52.2 ps | R15e, R16e, R19e |
+| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.7 ps / **-2.1 ps** (one scan input; the hold round R19h was not signed off) | R15e, R16e, R19e |
+| Shift-mode setup and hold, every level | 0 or more | partitions met; top +5,906.6 ps setup at SS, **-2.1 ps** hold at FF (the same endpoint) | R15e, R16e, R19e |
+| Utilization, bank / ingress (routed) | at least 52% / 55% | 53.14% / 61.08% | `make metrics` on R15e, R16e |
+| Hold-buffer area, bank / ingress / top / total | under 10% | 5.63% / 7.44% / 6.12% / 6.30% | `make metrics` on R15e, R16e, R19e |
+| SLVT share, bank / ingress / top / total | at most 32% | 4.88% / 2.75% / 3.64% / 4.02% | `make metrics` on R15e, R16e, R19e |
+| Published partition latency at SS | inside one 70 ps window each | bank 161.8 to 214.2 ps, ingress 164.3 to 186.9 ps (views without the clock driver); with it 188.7 to 241.0 ps and 193.3 to 216.0 ps | views of R15e, R16e |
 | Top trunk, entries at SS | one window | 600.1 to 622.0 ps against 618.5 ps (placement estimate) | R14 |
-| Clock-pin slew at TT | 60 ps | met at every level (ingress 49.7 ps) | R12e, R13e, R14h |
-| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R14h |
-| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% / 3.53% (VDD), 3.35% (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R12e, R13e, R14h; `make ir-sram` |
-| DRC markers judged | 0 | 0 at every level | R12e, R13e, R14h |
-| LVS and routing | pass | pass at every level | R12e, R13e, R14h |
-| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R12e, R13e, R14h |
+| Clock-pin slew at TT | 60 ps | met at every level | R15e, R16e, R19e |
+| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R16e, R19e |
+| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% (R13e) / **3.53%** (VDD), **3.35%** (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R15e, R13e, R19e; `make ir-sram` on R14h |
+| DRC markers judged | 0 | 0 at every level | R15e, R16e, R19e |
+| LVS and routing | pass | pass at every level | R15e, R16e, R19e |
+| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R15e, R16e, R19e |
 | Four-state reset simulation | no X | pass | `make reset-x` |
-| Flat timing, SS and FF, `func` and `shift` | no violation | met: setup +5.1 ps at SS `func` (R14e: -333.8 ps on the `lrx_` inputs), hold +5.6 ps at FF (R14h: -9.1 ps) | `make flat` on R12e, R13e, R14h |
-| Flat `clk_core` skew, every core sink | 100 ps | 97.5 ps at SS, 83.7 ps at FF (R14h); 130.9 ps at SS, 100.1 ps at FF on R17 before its ECO | `make flat` on R14h; on R17, R15e, R16e |
-| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 673.1 / 665.9 ps at SS, 432.3 / 375.6 ps at FF (R14h); 636.6 / 638.8 ps at SS, 402.2 / 370.0 ps at FF on R17 before its ECO | `make flat` on R14h; on R17, R15e, R16e |
-| SIGNOFF PASS at every level | required | `rct_bank-eco` R12e and R15e, `rct_ingress-eco` R13e and R16e: SIGNOFF PASS; `rct_top` R14h: SIGNOFF OPEN, 29 checks passed, `ir` open | R12e, R13e, R14h, R15e, R16e |
-| `clk_csr` against the core mean | within 50 ps | 615.5 against 597.2 ps at SS, 347.9 against 376.7 ps at FF (not measured again since) | R14e |
-| Power, workload | -- | 283.6 mW at TT (banks 64.65 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R14h; `make ir-sram` |
+| Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.9 ps at SS, **-2.1 ps** at FF (the endpoint above) | `make flat` on R19e, R15e, R16e |
+| Flat `clk_core` skew, every core sink | 100 ps | 91.8 ps at SS, 64.1 ps at FF (R17e: 130.3 ps, R14h: 97.5 ps at SS) | `make flat` on R19e, R15e, R16e |
+| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | **629.8** / 585.4 ps at SS, 387.9 / 340.8 ps at FF (R17e: 636.0 ps, R14h: 673.1 ps at SS) | `make flat` on R19e, R15e, R16e |
+| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS; `rct_top` R19e: SIGNOFF FAIL, 28 passed, `slack` failed, `ir` open | R15e, R16e, R19e |
+| `clk_csr` against the core mean | within 50 ps | mean 582.2 against 583.9 ps at SS, 337.7 against 356.9 ps at FF (late arrivals, flat) | `make flat` on R19e |
+| Power, workload | -- | 283.6 mW at TT (banks 64.67 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R19e; `make ir-sram` on R14h |
 
 ## Building and testing
 
@@ -101,8 +100,8 @@ The test command is:
 It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
 and `signoff run --early` at every level. `.ci/run` installs what it needs and
-calls it. From a clean clone of commit 2a96032, at `THREADS=4`, it passed
-all 11 steps in about 17 minutes.
+calls it. From a clean clone of commit 84a81c4, at `THREADS=3`, it passed
+all 11 steps in about 20 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
@@ -130,7 +129,8 @@ Other targets:
 |---|---|
 | `make bank-route`, `ingress-route`, `top-route` | Flow of one level to GDS |
 | `make bank-views`, `ingress-views` | Partition views: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, latency |
-| `make bank-eco`, `ingress-eco`, `top-eco` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: slew and hold; top: the `lrx_` delay cells out, hold again, a far clock pin and slew) |
+| `make bank-eco`, `ingress-eco`, `top-eco`, `top-eco-hold` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: hold; top: the `lrx_` delay cells out, hold again, far clock pins and slew, then a hold round on the routed ECO) |
+| `make trunk-means` | Each trunk entry's mean in a flat run's clock report against the tree stage's estimate: the corrections that `flow/rct_top/clock.tcl` gives the balance (`trunk-means-fails`: a cut report must stop it) |
 | `make ir-sram` | The top's power and drop checks of `signoff` with each partition's SRAMs at the specification's figures (diagnostic) |
 | `make handoff` | Hand-off views of every level under `build/handoff` (not final) |
 | `make bank-lanes2-synth` | Bank synthesis at `LANES = 2`, for the cell count |
@@ -158,30 +158,38 @@ earlier runs at the counts that the run table gives.
 ## Open items
 
 - Top static drop 3.53% (VDD) and 3.35% (VSS) against 2.5% (R14e to
-  R14h). The partitions' limits give the SRAMs' power for the drop as
+  R14h, R19e). The partitions' limits give the SRAMs' power for the drop as
   `macro_mw` (2 mW a 128x64, 1.2 mW a 64x64 instance), and sign-off adds it
   to the register files' own Liberty power of about 5.0 mW an instance, so
-  a bank counts 64.65 mW instead of 24.75 mW. With the SRAMs at the
+  a bank counts 64.67 mW instead of 24.75 mW. With the SRAMs at the
   specification's figures the top drops 1.35% and 1.53% (`make ir-sram`,
   specification section 11.3). The row stays pending until the limits and
   the register files' power count the SRAMs once.
-- Core insertion 673.1 ps at SS against 595 ps (R14h; R14f 678.8 ps).
-  Causes read on R14h (`runs/2026-12-26-clock-trees.rst`): six delay
-  buffers of the tree builder (124 ps) at each bank's clock port, a gate
-  re-tap that left half the bank's gates untried, the trunk routed on M4,
-  and the egress 36 ps later routed than its estimate. With the first three
-  fixed, the top on the new views (R17, before its ECO) reads 636.6 ps
-  and a core skew of 130.9 ps at SS (`make flat`): the partitions' sinks
-  come at 505.7 to 579.1 ps and the ingress's at 545.7 to 570.8 ps, but
-  the egress's at 566.0 to 636.6 ps (mean 615.9 ps), 50 ps after the tree
-  stage's estimate. On trial T6 the stage from the egress gates' second
-  buffer level to their leaves took 68.7 ps after global route against
-  46.7 ps estimated, with leaf buffers out in the south channel under
-  bank 3; the trunk balance pads to the estimate, so that error goes
-  straight into the insertion. The ingress's entry is the latest at the
-  tree stage; its tree without the builder's chains ends 14 ps earlier
-  (trial T7), not committed, since the ingress would have to be routed
-  again first (`runs/2026-12-26-r15-r17.rst`).
+- Core insertion 629.8 ps at SS against 595 ps (R19e; R17e 636.0 ps, R14h
+  673.1 ps). The balance now takes each entry's correction from R17's flat
+  timing (`runs/2026-12-26-r17e-r19.rst`): bank 0 came 16.7 ps after the
+  target of 586.1 ps, the other entries within -15.3 and +8.1 ps of it.
+  The target is the east region's gated registers, the latest entry with
+  no pad; with every entry on it, the bank's own spread would still put
+  its latest sinks near 613 ps. Next: corrections read from R19 (`make
+  trunk-means`), the east region's gates on three taps (trial T8, 13 to 16
+  ps earlier at the tree stage), the ingress's tree without the builder's
+  chains (trial T7, 14 ps earlier), and pads whose flat delay the balance
+  reads (three BUFx2 pads took 60.3 ps early where the estimate gave 30.7
+  ps).
+- Top hold: R19e misses by 2.1 ps at FF on one scan input,
+  `u_egress.entry[3181]/SI`, behind a clock buffer that the ECO added; the
+  ECO reads its new nets without parasitics. The hold round on the routed
+  ECO (`make top-eco-hold`, R19h: 48 cells) repairs it; R19h was still in
+  detailed route at landing and has no sign-off run, so the top of record
+  stays R19e.
+- The top's ECO and its hold round reroute every net whose pins moved,
+  which took 3,877 s on R19e.
+- GDS without a date (from 73bc540): the partitions' and the top's GDS
+  streamed by `make` now differ from those that R15e's, R16e's and R19e's
+  sign-off runs judged, so a new `make signoff` judges them again. R17e's
+  sign-off failed `levels` because the bank's GDS had been streamed again,
+  with a new date, after the bank's run.
 - The ingress's sign-off run R13e read the SDC of 17c4e92; the committed SDC
   (7a0c099) holds the `lrx_` minimum delay at 0 before the tree, which
   leaves every figure after the tree unchanged (means 143.6 to 251.2 ps).
@@ -207,8 +215,10 @@ earlier runs at the counts that the run table gives.
   cells keep a free site on each side; the ingress's ECO repairs hold only,
   since R16 met sign-off's slew limits without it.
 - `make` from a clean checkout: every level was built by `make` in a clean
-  clone (R15, R16 and R17, at the pinned thread counts), the top with the
-  flow of 545a690. R17's ECO, its sign-off and the hand-off views were not
-  finished at landing; R14h (flow files of 58d2bef and a941b7b, ECOs with
-  later scripts) stays the top of record. `FLOW_DRY_RUN=1 make TARGET`
-  names the stages that a run would redo.
+  clone (R15, R16 and R17 with its ECO R17e, at the pinned thread counts).
+  R19 ran the top's stages from the floorplan by the stage commands of
+  `make top-eco` in a checkout of its own, on copies of the partitions'
+  builds whose views alone were written again (the partitions' tree stage
+  reads `flow/lib/trunk.tcl`, whose changes it does not call, so `make`
+  would run those stages again). `FLOW_DRY_RUN=1 make TARGET` names the
+  stages that a run would redo.
