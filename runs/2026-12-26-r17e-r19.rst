@@ -212,5 +212,18 @@ buffers created are no longer read as wire load models (R17e, section 1).
 
 ``make top-eco-hold`` (from bbf8ebe) repairs hold alone on the routed ECO,
 reading its extraction: on R19e it added 48 cells and routed 1,308 nets
-again. At landing it was still in detailed route, and no sign-off or flat run
-has read it.
+again, in 3,037 s, and the router ended with no marker.
+
+Sign-off (``signoff/rct_top.toml``, ``-j 8``, ``--record``): **SIGNOFF
+OPEN, 29 passed**, only ``ir`` open under its pending row (3.53% on VDD,
+3.35% on VSS, 283.6 mW). Setup +53.0 ps at SS; hold +8.3 ps at SS and
++10.5 ps at FF in ``func``, +6.2 and +8.2 ps in ``shift``; electrical,
+DRC 0, LVS, levels, gatesim 24 of 24 and mutants passed. ``make metrics``:
+the top's hold buffers 6.24% of its cell area (6.33% in all), SLVT 3.63%;
+``make scan-sim`` passed all 16 chains of the routed top.
+
+``make flat`` on R19h (``build/flat_r19h``): setup +26.4 ps at SS; hold
++21.9 ps at SS and -0.7 ps at FF (``func`` and ``shift``), on three paths
+from bank 3's ``ret_out_ctx[1]`` into the egress's entries, which sign-off
+reads as met through the bank's model; core skew 91.6 ps at SS and 64.1
+ps at FF; core insertion 629.8 ps at SS; ``clk_csr`` insertion 585.3 ps.

@@ -65,6 +65,7 @@ R17e    545a690     rct_top      sign-off (ECO)       +22.6      0            +1
 T8      --          rct_top      tree stage, trial    --         --           --         --        --     east region's 21 gates on three taps: egress late mean 561.6 to 564.4 ps against 577.5 ps (placement estimate)
 R19     03c0ed6     rct_top      detailed route       +30.7      0            --         0         --     views without the clock driver, balance on R17's flat corrections: routed clean, 1,231 hold buffers at the tree (3.28%) (record)
 R19e    03c0ed6     rct_top      sign-off (ECO)       +52.2      0            -2.1       0         0      SIGNOFF FAIL, 28 passed: hold -2.1 ps at FF on one scan input behind an ECO clock buffer; flat skew 91.8 ps, insertion 629.8 ps
+R19h    bbf8ebe     rct_top      sign-off (ECO)       +53.0      0            +6.2       0         0      hold round on R19e: SIGNOFF OPEN, 29 passed, only ``ir`` open; flat skew 91.6 ps, insertion 629.8 ps, flat hold -0.7 ps at FF
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named

@@ -22,7 +22,8 @@ pins.*
 
 ![rct_top routed](doc/images/rct_top.png)
 
-*`rct_top` routed (run R19 with its ECO R19e), its M7 to M9 straps and the
+*`rct_top` routed (run R19 with its ECO R19e; the hold round R19h adds 48
+cells), its M7 to M9 straps and the
 cells' implant and outline layers left out of the picture: 560.2 x 112 um,
 the ingress and four banks as hardened blocks, the top's west region and
 the egress in the east region, the clock trunk in the south channel.*
@@ -32,21 +33,20 @@ the egress in the east region, the clock trunk in the south channel.*
 partitions of record are the bank R15 with its ECO R15e and the ingress
 R16 with its ECO R16e, built by `make` in a clean clone: `rct_bank-eco`
 and `rct_ingress-eco` give SIGNOFF PASS (28 checks each). The top of record
-is R19 with its ECO R19e (`runs/2026-12-26-r17e-r19.rst`): SIGNOFF FAIL,
-28 checks passed; `slack` misses hold by 2.1 ps at FF on one scan input
-behind a clock buffer that the ECO itself added, and `ir` stays open under
-its pending row (3.53% on VDD and 3.35% on VSS against 2.5%; sign-off
-counts each SRAM at its Liberty power plus the limits' 2 mW, and with the
-SRAMs at the specification's figures alone the top drops 1.35% and 1.53%,
-`make ir-sram`). A hold round on the routed ECO (`make top-eco-hold`,
-R19h) repairs that endpoint; it was still routing at landing, and its
-sign-off was not run. The RTL is frozen at commit bcdb1ed.
+is R19 with its ECO R19e and the ECO's hold round R19h
+(`runs/2026-12-26-r17e-r19.rst`): SIGNOFF OPEN, 29 checks passed, and
+only `ir` open under its pending row (3.53% on VDD and 3.35% on VSS
+against 2.5%; sign-off counts each SRAM at its Liberty power plus the
+limits' 2 mW, and with the SRAMs at the specification's figures alone the
+top drops 1.35% and 1.53%, `make ir-sram`). The RTL is frozen at commit
+bcdb1ed.
 
-The project's own flat timing of R19e meets setup, the flat skew limit at
-both corners (91.8 ps at SS, 64.1 ps at FF) and hold but for that one
-endpoint (-2.1 ps at FF); the core insertion, 629.8 ps at SS against
-595 ps, is the open target (R17e: 636.0 ps with 130.3 ps of skew; R14h:
-673.1 ps). Two causes of R17's skew were found and fixed: the partitions'
+The project's own flat timing of R19h meets setup and the flat skew limit
+at both corners (91.6 ps at SS, 64.1 ps at FF); it misses hold by 0.7 ps
+at FF on three paths from bank 3's `ret_out_ctx[1]` into the egress, which
+sign-off reads as met through the bank's timing model, and the core
+insertion, 629.8 ps at SS against 595 ps (R17e: 636.0 ps with 130.3 ps of
+skew; R14h: 673.1 ps). Two causes of R17's skew were found and fixed: the partitions'
 views counted the clock port's driving cell into their latency and their
 timing arcs, and the trunk balance read midway arrivals where flat timing
 judges late ones, 32 to 50 ps apart at the top's gated registers. The
@@ -62,30 +62,30 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 |---|---|---|---|
 | Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R13e, R14h |
 | Bench runs passing | 12 of 12 | 12 of 12 at every level | R12e, R13e, R14h |
-| Gate-level runs, top | every run | 24 of 24 | R14h, R17e, R19e |
+| Gate-level runs, top | every run | 24 of 24 | R19h |
 | Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14h |
 | Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14h |
-| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +52.2 ps | R15e, R16e, R19e |
-| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.7 ps / **-2.1 ps** (one scan input; the hold round R19h was not signed off) | R15e, R16e, R19e |
-| Shift-mode setup and hold, every level | 0 or more | partitions met; top +5,906.6 ps setup at SS, **-2.1 ps** hold at FF (the same endpoint) | R15e, R16e, R19e |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +53.0 ps | R15e, R16e, R19h |
+| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.7 ps / +10.5 ps (R19e: -2.1 ps on one scan input) | R15e, R16e, R19h |
+| Shift-mode setup and hold, every level | 0 or more | met (top: +5,907.2 ps setup at SS, +6.2 ps hold at SS, +8.2 ps at FF) | R15e, R16e, R19h |
 | Utilization, bank / ingress (routed) | at least 52% / 55% | 53.14% / 61.08% | `make metrics` on R15e, R16e |
-| Hold-buffer area, bank / ingress / top / total | under 10% | 5.63% / 7.44% / 6.12% / 6.30% | `make metrics` on R15e, R16e, R19e |
-| SLVT share, bank / ingress / top / total | at most 32% | 4.88% / 2.75% / 3.64% / 4.02% | `make metrics` on R15e, R16e, R19e |
+| Hold-buffer area, bank / ingress / top / total | under 10% | 5.63% / 7.44% / 6.24% / 6.33% | `make metrics` on R15e, R16e, R19h |
+| SLVT share, bank / ingress / top / total | at most 32% | 4.88% / 2.75% / 3.63% / 4.02% | `make metrics` on R15e, R16e, R19h |
 | Published partition latency at SS | inside one 70 ps window each | bank 161.8 to 214.2 ps, ingress 164.3 to 186.9 ps (views without the clock driver); with it 188.7 to 241.0 ps and 193.3 to 216.0 ps | views of R15e, R16e |
 | Top trunk, entries at SS | one window | 600.1 to 622.0 ps against 618.5 ps (placement estimate) | R14 |
-| Clock-pin slew at TT | 60 ps | met at every level | R15e, R16e, R19e |
-| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R16e, R19e |
-| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% (R13e) / **3.53%** (VDD), **3.35%** (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R15e, R13e, R19e; `make ir-sram` on R14h |
-| DRC markers judged | 0 | 0 at every level | R15e, R16e, R19e |
-| LVS and routing | pass | pass at every level | R15e, R16e, R19e |
-| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R15e, R16e, R19e |
+| Clock-pin slew at TT | 60 ps | met at every level | R15e, R16e, R19h |
+| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R16e, R19h |
+| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% (R13e) / **3.53%** (VDD), **3.35%** (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R15e, R13e, R19h; `make ir-sram` on R14h |
+| DRC markers judged | 0 | 0 at every level | R15e, R16e, R19h |
+| LVS and routing | pass | pass at every level | R15e, R16e, R19h |
+| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R15e, R16e, R19h |
 | Four-state reset simulation | no X | pass | `make reset-x` |
-| Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.9 ps at SS, **-2.1 ps** at FF (the endpoint above) | `make flat` on R19e, R15e, R16e |
-| Flat `clk_core` skew, every core sink | 100 ps | 91.8 ps at SS, 64.1 ps at FF (R17e: 130.3 ps, R14h: 97.5 ps at SS) | `make flat` on R19e, R15e, R16e |
-| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | **629.8** / 585.4 ps at SS, 387.9 / 340.8 ps at FF (R17e: 636.0 ps, R14h: 673.1 ps at SS) | `make flat` on R19e, R15e, R16e |
-| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS; `rct_top` R19e: SIGNOFF FAIL, 28 passed, `slack` failed, `ir` open | R15e, R16e, R19e |
+| Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.9 ps at SS, **-0.7 ps** at FF (three paths from bank 3's `ret_out_ctx[1]`) | `make flat` on R19h, R15e, R16e |
+| Flat `clk_core` skew, every core sink | 100 ps | 91.6 ps at SS, 64.1 ps at FF (R17e: 130.3 ps, R14h: 97.5 ps at SS) | `make flat` on R19h, R15e, R16e |
+| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | **629.8** / 585.3 ps at SS, 387.9 / 340.7 ps at FF (R17e: 636.0 ps, R14h: 673.1 ps at SS) | `make flat` on R19h, R15e, R16e |
+| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS; `rct_top` R19h: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R19h |
 | `clk_csr` against the core mean | within 50 ps | mean 582.2 against 583.9 ps at SS, 337.7 against 356.9 ps at FF (late arrivals, flat) | `make flat` on R19e |
-| Power, workload | -- | 283.6 mW at TT (banks 64.67 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R19e; `make ir-sram` on R14h |
+| Power, workload | -- | 283.6 mW at TT (banks 64.67 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R19h; `make ir-sram` on R14h |
 
 ## Building and testing
 
@@ -165,7 +165,7 @@ earlier runs at the counts that the run table gives.
   specification's figures the top drops 1.35% and 1.53% (`make ir-sram`,
   specification section 11.3). The row stays pending until the limits and
   the register files' power count the SRAMs once.
-- Core insertion 629.8 ps at SS against 595 ps (R19e; R17e 636.0 ps, R14h
+- Core insertion 629.8 ps at SS against 595 ps (R19e and R19h; R17e 636.0 ps, R14h
   673.1 ps). The balance now takes each entry's correction from R17's flat
   timing (`runs/2026-12-26-r17e-r19.rst`): bank 0 came 16.7 ps after the
   target of 586.1 ps, the other entries within -15.3 and +8.1 ps of it.
@@ -177,12 +177,13 @@ earlier runs at the counts that the run table gives.
   chains (trial T7, 14 ps earlier), and pads whose flat delay the balance
   reads (three BUFx2 pads took 60.3 ps early where the estimate gave 30.7
   ps).
-- Top hold: R19e misses by 2.1 ps at FF on one scan input,
-  `u_egress.entry[3181]/SI`, behind a clock buffer that the ECO added; the
-  ECO reads its new nets without parasitics. The hold round on the routed
-  ECO (`make top-eco-hold`, R19h: 48 cells) repairs it; R19h was still in
-  detailed route at landing and has no sign-off run, so the top of record
-  stays R19e.
+- Flat hold at FF: -0.7 ps on three paths from bank 3's `ret_out_ctx[1]`
+  into the egress (R19h), which sign-off reads as met through the bank's
+  timing model; the ECO's hold repair derates bank 3's early delays by
+  0.72 for those paths, set on R14f's models, before the views lost the
+  clock driver. R19e's one sign-off miss (-2.1 ps at FF on
+  `u_egress.entry[3181]/SI`, behind a clock buffer that the ECO added) is
+  repaired by the hold round (`make top-eco-hold`, R19h: 48 cells).
 - The top's ECO and its hold round reroute every net whose pins moved,
   which took 3,877 s on R19e.
 - GDS without a date (from 73bc540): the partitions' and the top's GDS
