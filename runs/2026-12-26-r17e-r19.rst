@@ -168,8 +168,8 @@ Core insertion (limit 595 ps)       629.8 ps        387.9 ps
 Core sinks at SS, earliest to latest: the top's own registers 538.0 to
 598.3 ps (egress mean 577.0 ps), the ingress 568.6 to 593.7 ps, the banks
 555.4 to 629.8 ps. The skew limit is met at both corners for the first
-time since R14h, and bank 3's outputs into the egress keep their hold
-flat (worst -0.5 ps at FF, ``ret_out_ctx[1]``, against -9.3 ps in R17e).
+time since R14h, and bank 3's outputs into the egress miss hold flat by
+at most 0.5 ps at FF (``ret_out_ctx[1]``), against 9.3 ps in R17e.
 The latest sinks are now bank 0's (register file ``wclk`` at 629.8 ps).
 ``make trunk-means`` on R19 gives each entry's flat mean against the
 target of 586.1 ps: bank 0 602.8 ps (+16.7), the other entries 570.8

@@ -44,9 +44,9 @@ bcdb1ed.
 The project's own flat timing of R19h meets setup and the flat skew limit
 at both corners (91.6 ps at SS, 64.1 ps at FF); it misses hold by 0.7 ps
 at FF on three paths from bank 3's `ret_out_ctx[1]` into the egress, which
-sign-off reads as met through the bank's timing model, and the core
-insertion, 629.8 ps at SS against 595 ps (R17e: 636.0 ps with 130.3 ps of
-skew; R14h: 673.1 ps). Two causes of R17's skew were found and fixed: the partitions'
+sign-off reads as met through the bank's timing model, and it misses the
+core insertion limit: 629.8 ps at SS against 595 ps (R17e: 636.0 ps with
+130.3 ps of skew; R14h: 673.1 ps). Two causes of R17's skew were found and fixed: the partitions'
 views counted the clock port's driving cell into their latency and their
 timing arcs, and the trunk balance read midway arrivals where flat timing
 judges late ones, 32 to 50 ps apart at the top's gated registers. The
