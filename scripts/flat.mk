@@ -50,6 +50,15 @@ flat-fails:
 	@grep -Eq '^flat SS +func +unannotated_nets_u_bank0 +[1-9][0-9]* .* FAIL$$' $(FLAT_BUILD)/fails/SS_func.log \
 	  || { echo "flat-fails: the run failed for another reason"; exit 1; }
 	@echo "flat-fails: PASS (cut bank parasitics were refused)"
+	@# The partitions' parasitics left out of the read after the constraints
+	@# leave every net through a partition port without wire
+	@mkdir -p $(FLAT_BUILD)/fails/order
+	@if $(call flat_session,SS,func,$(FLAT_BUILD)/fails/order,FLAT_PARTITIONS_LAST=0); then \
+	  echo "flat-fails: the run passed with the top read last"; exit 1; fi
+	@grep '^flat ' $(FLAT_BUILD)/fails/order/SS_func.log
+	@grep -Eq '^flat SS +func +boundary_nets_without_wire +[1-9][0-9]* .* FAIL$$' $(FLAT_BUILD)/fails/order/SS_func.log \
+	  || { echo "flat-fails: the run failed for another reason"; exit 1; }
+	@echo "flat-fails: PASS (nets through partition ports without wire were refused)"
 
 # -----------------------------------------------------------------------------
 # Trunk entries: flat late arrivals against the tree stage's estimates
@@ -59,10 +68,23 @@ flat-fails:
 # the difference is what flow/rct_top/clock.tcl may give the next balance.
 # TRUNK_BUILD is the routed top whose taps name the entries.
 
-.PHONY: trunk-means trunk-means-fails
+.PHONY: trunk-means trunk-means-fails trunk-estimates
 TRUNK_BUILD ?= $(CURDIR)/build/rct_top
-trunk_means_run = FLOW_LEVEL=rct_top FLOW_BUILD=$(TRUNK_BUILD) FLOW_ROOT=$(CURDIR) FLAT_CLOCK_RPT=$(1) \
+trunk_means_run = FLOW_LEVEL=rct_top FLOW_BUILD=$(TRUNK_BUILD) FLOW_ROOT=$(CURDIR) FLAT_CLOCK_RPT=$(1) TRUNK_ESTIMATE_RPT=$(TRUNK_ESTIMATE_RPT) \
   timeout 1200 openroad -no_init -no_splash -exit -threads 2 flow/lib/trunk_means.tcl > $(2) 2>&1
+
+# The estimates by the top's present trunk_measure on TRUNK_BUILD's tree
+# stage database, without corrections (reports/trunk_estimates.rpt), for a
+# run that balanced by another measure; trunk-means then compares the flat
+# figures with them when TRUNK_ESTIMATE_RPT names that file
+trunk-estimates:
+	@test -s $(TRUNK_BUILD)/4_cts.odb || { echo "trunk-estimates: no $(TRUNK_BUILD)/4_cts.odb"; exit 1; }
+	@mkdir -p $(TRUNK_BUILD)/reports
+	@FLOW_LEVEL=rct_top FLOW_BUILD=$(TRUNK_BUILD) FLOW_ROOT=$(CURDIR) TRUNK_ESTIMATE_DB=$(TRUNK_BUILD)/4_cts.odb \
+	  timeout 1200 openroad -no_init -no_splash -exit -threads 2 flow/lib/trunk_means.tcl \
+	  > $(TRUNK_BUILD)/logs/trunk_estimates.log 2>&1 \
+	  || { tail -n 5 $(TRUNK_BUILD)/logs/trunk_estimates.log; echo "trunk-estimates: FAIL"; exit 1; }
+	@cat $(TRUNK_BUILD)/reports/trunk_estimates.rpt
 
 trunk-means:
 	@test -s $(FLAT_BUILD)/SS_func.clock.rpt || { echo "trunk-means: no $(FLAT_BUILD)/SS_func.clock.rpt"; exit 1; }

@@ -338,8 +338,66 @@ if {[catch {
   }
 
   # OpenSTA goes on timing the top's port nets with the drive and load they
-  # had before the SDC set them, until their parasitics are read again
+  # had before the SDC set them, until their parasitics are read again.
+  # A D_NET of the top's SPEF replaces the whole network of its net, and a
+  # partition's D_NET of a port net joins the network of the net above the
+  # port, so the partitions are read again after the top: read alone, the
+  # top left every net through a partition port without wire (the bank's
+  # clock pin net read 0 fF, 7.27 fF with the partitions read after it;
+  # bank 3's ret_out_ctx[1] net 0 fF against 14.44 fF).
   read_parasitics $spef(rct_top)
+  # FLAT_PARTITIONS_LAST=0 leaves the partitions out of this second read, as
+  # this script did up to run R19h, and must stop the run (make flat-fails)
+  if {[setting FLAT_PARTITIONS_LAST 1]} {
+    dict for {instance master} $masters {
+      read_parasitics $spef($master) $instance
+    }
+  }
+
+  # Every loaded net through a partition port must carry wire, which is the
+  # sum of its pieces in the top's and the partitions' SPEF; none of the
+  # annotation counts above sees a piece that a later read dropped
+  set boundary 0
+  set bare {}
+  set seen [dict create]
+  set ap_corner [sta::cmd_scene]
+  foreach instance $partitions {
+    foreach pin [get_pins $instance/*] {
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq ""} {
+        continue
+      }
+      set name [get_full_name $net]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set loads 0
+      set connected [$net connected_pin_iterator]
+      while {[$connected has_next]} {
+        set other [$connected next]
+        if {[$other is_leaf] && [$other is_load]} {
+          incr loads
+        }
+      }
+      $connected finish
+      if {!$loads} {
+        continue
+      }
+      incr boundary
+      if {[$net wire_capacitance $ap_corner max] <= 0.0} {
+        lappend bare $name
+      }
+    }
+  }
+  emit boundary_nets $boundary - INFO
+  emit boundary_nets_without_wire [llength $bare] <=0 [expr {[llength $bare] ? "FAIL" : "PASS"}]
+  if {[llength $bare]} {
+    set channel [open $prefix.boundary.rpt w]
+    puts $channel [join $bare \n]
+    close $channel
+    error "[llength $bare] nets through partition ports carry no wire (list in $prefix.boundary.rpt)"
+  }
 
   # ---------------------------------------------------------------------------
   # Crossings inside the ingress partition
