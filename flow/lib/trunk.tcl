@@ -14,7 +14,8 @@
 # Settings (flow/LEVEL/clock.tcl): trunk_port, trunk_y_um, trunk_turn_x_um,
 # trunk_step_um, trunk_buffer, trunk_tap_buffer, trunk_regions,
 # trunk_divider, trunk_tolerance_ps, trunk_pad_buffer, trunk_pad_max,
-# trunk_entry_correction_ps, trunk_gate_tap_max (unset: one tap a region).
+# trunk_entry_correction_ps, trunk_gate_tap_max (unset: one tap a region),
+# trunk_measure (unset: mean).
 
 proc trunk_um {value} {
   return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -379,9 +380,86 @@ proc trunk_free_tree_nets {tree_nets} {
 # registers behind the clock mux. Every entry below the latest by more than
 # the tolerance gets a buffer ahead of it, round by round.
 
+# What the balance aligns (trunk_measure):
+#   mean    each entry's mean arrival, midway between early and late, a
+#           partition at its pin plus the mean latency that its views publish
+#   latest  each entry's latest sink by late arrivals (derates in), which is
+#           what the flat timing judges against the insertion limit: a
+#           partition at its pin's late arrival plus the latest latency that
+#           its views publish, a tap at the latest of its sampled registers
+proc trunk_measure {} {
+  if {![info exists ::trunk_measure]} {
+    return mean
+  }
+  if {$::trunk_measure ni {mean latest}} {
+    error "trunk: trunk_measure must be mean or latest, not '$::trunk_measure'"
+  }
+  return $::trunk_measure
+}
+
+# Late arrival at SS of a pin's rising clock edge, in ps; "" for none
+proc trunk_late_ps {pin} {
+  set latest ""
+  dict for {key seconds} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner edge
+    if {$corner eq "ss" && $edge eq "rise" && ($latest eq "" || $seconds > $latest)} {
+      set latest $seconds
+    }
+  }
+  if {$latest eq ""} {
+    return ""
+  }
+  return [expr {1e12 * $latest}]
+}
+
+# The latest latency that a partition's views publish at a corner (the
+# views' latency file: clock, earliest, mean, latest)
+proc block_latest_ps {master corner} {
+  set file $::root/build/$master/views/${master}_latency_$corner.txt
+  set channel [open $file]
+  set fields [split [string trim [read $channel]]]
+  close $channel
+  if {[lindex $fields 0] ne "clk_core" || [llength $fields] != 4} {
+    error "unreadable partition latency in $file"
+  }
+  return [lindex $fields 3]
+}
+
+# A partition entry: its clock pin and the latency that its views publish
+proc trunk_block_ps {inst_name master} {
+  if {[trunk_measure] eq "mean"} {
+    return [expr {[pin_latency_ps $inst_name/$::trunk_port] + [block_latency_ps $master ss]}]
+  }
+  set pin [sta::find_pin $inst_name/$::trunk_port]
+  set late [trunk_late_ps $pin]
+  if {$late eq ""} {
+    error "trunk: no late clock arrival at $inst_name/$::trunk_port"
+  }
+  return [expr {$late + [block_latest_ps $master ss]}]
+}
+
+# A tap entry: its sampled registers
+proc trunk_group_ps {pins} {
+  if {[trunk_measure] eq "mean"} {
+    return [group_mean_ps $pins]
+  }
+  set values {}
+  foreach pin $pins {
+    set late [trunk_late_ps $pin]
+    if {$late ne ""} {
+      lappend values $late
+    }
+  }
+  if {![llength $values]} {
+    error "trunk: no late clock arrival at a tap's registers"
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+
 # Register pins of each tap, found once: pads go in above the taps and
-# partition pins, so the registers below a tap stay the same
-proc trunk_tap_pins {} {
+# partition pins, so the registers below a tap stay the same. With sample 0
+# every pin is kept.
+proc trunk_tap_pins {{sample 1}} {
   set block [ord::get_db_block]
   set groups [clock_groups]
   set result [dict create]
@@ -401,6 +479,9 @@ proc trunk_tap_pins {} {
   dict set result divider [dict get $groups $key]
   # A group's mean is read from at most 200 of its pins, evenly spread
   # through the group, which keeps each timed trial short
+  if {!$sample} {
+    return $result
+  }
   dict for {tap pins} $result {
     set step [expr {max(1, [llength $pins] / 200)}]
     set sample {}
@@ -443,7 +524,7 @@ proc trunk_entries {port} {
   foreach entry [block_clock_pins $port] {
     lassign $entry inst_name master
     lappend entries [list $inst_name [list [sta::find_pin $inst_name/$port]] \
-      [trunk_corrected $inst_name [expr {[pin_latency_ps $inst_name/$port] + [block_latency_ps $master ss]}]]]
+      [trunk_corrected $inst_name [trunk_block_ps $inst_name $master]]]
   }
   if {![info exists ::trunk_pins]} {
     set ::trunk_pins [trunk_tap_pins]
@@ -473,11 +554,11 @@ proc trunk_entries {port} {
       if {![llength $loads]} {
         error "trunk: the clock mux drives no load"
       }
-      lappend entries [list $group $loads [trunk_corrected $group [group_mean_ps $pins]]]
+      lappend entries [list $group $loads [trunk_corrected $group [trunk_group_ps $pins]]]
       continue
     }
     lappend entries [list $group [list [sta::find_pin [$inst getName]/[[$in getMTerm] getName]]] \
-      [trunk_corrected $group [group_mean_ps $pins]]]
+      [trunk_corrected $group [trunk_group_ps $pins]]]
   }
   return $entries
 }
@@ -531,13 +612,13 @@ proc trunk_entry_mean {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-    return [trunk_corrected $name [expr {[pin_latency_ps $name/$::trunk_port] + [block_latency_ps [[$inst getMaster] getName] ss]}]]
+    return [trunk_corrected $name [trunk_block_ps $name [[$inst getMaster] getName]]]
   }
   foreach tap $::trunk_taps {
     lassign $tap group inst_name
     if {$group eq $name} {
       set key [expr {$group eq "divider" ? "divider" : $inst_name}]
-      return [trunk_corrected $name [group_mean_ps [dict get $::trunk_pins $key]]]
+      return [trunk_corrected $name [trunk_group_ps [dict get $::trunk_pins $key]]]
     }
   }
   error "trunk: no entry $name"

@@ -1,23 +1,24 @@
 # -----------------------------------------------------------------------------
-# trunk_means.tcl : each trunk entry's routed mean against its estimate
+# trunk_means.tcl : each trunk entry's flat figure against its estimate
 # -----------------------------------------------------------------------------
 # Reads a routed top (6_final and its extracted parasitics, SS) and gives each
-# entry of the trunk balance (flow/lib/trunk.tcl) its mean clock arrival over
-# the same sinks as the balance: the partition's sinks, a tap's sampled
-# registers, the registers behind the clock mux for the divider.
+# entry of the trunk balance (flow/lib/trunk.tcl) its clock arrival over the
+# same sinks as the balance: the partition's sinks, a tap's registers, the
+# registers behind the clock mux for the divider.
 #
-# The means are those that the flat timing of the assembled design reports
+# The figures are those that the flat timing of the assembled design reports
 # (scripts/flat_timing.tcl): the late arrival at SS, derates included, read
-# from its SS_func.clock.rpt (FLAT_CLOCK_RPT). The balance reads the midway
-# of early and late, with each partition at its published mean; the flat
-# figures that the targets judge are late arrivals through the partitions'
-# own netlists and parasitics. Without FLAT_CLOCK_RPT the routed top's own
-# midway means are given, each partition at its published mean.
+# from its SS_func.clock.rpt (FLAT_CLOCK_RPT), through the partitions' own
+# netlists and parasitics. By the level's trunk_measure (flow/lib/trunk.tcl)
+# an entry's figure is the mean of its sampled sinks (mean) or the latest of
+# all its sinks (latest). Without FLAT_CLOCK_RPT the routed top's own
+# figures are given, each partition at its published latency.
 #
-# The tree stage's estimates come from the same build's 4_cts_taps.rpt; the
-# difference is the correction that flow/rct_top/clock.tcl can give the next
-# balance (trunk_entry_correction_ps). Writes reports/trunk_means.txt; stops
-# where an entry, a sampled sink or a line of the report is missing.
+# The tree stage's estimates come from the same build's 4_cts_taps.rpt, or
+# from TRUNK_ESTIMATE_RPT; the difference is the correction that
+# flow/rct_top/clock.tcl can give the next balance
+# (trunk_entry_correction_ps). Writes reports/trunk_means.txt; stops where an
+# entry, a sampled sink or a line of the report is missing.
 
 set ::env(FLOW_STAGE) none
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
@@ -25,18 +26,22 @@ source $root/flow/$level/clock.tcl
 source $root/flow/lib/clocktree.tcl
 source $root/flow/lib/trunk.tcl
 
+# TRUNK_ESTIMATE_DB (a tree stage's database, 4_cts.odb) makes the run
+# estimate each entry there as the balance does, by the level's present
+# trunk_measure and without corrections, and write the closing lines to
+# reports/trunk_estimates.rpt; a later run compares the flat figures with
+# them (TRUNK_ESTIMATE_RPT). This gives corrections for a measure that the
+# run on that database did not balance by.
+set estimate_db ""
+if {[info exists ::env(TRUNK_ESTIMATE_DB)] && $::env(TRUNK_ESTIMATE_DB) ne ""} {
+  set estimate_db $::env(TRUNK_ESTIMATE_DB)
+}
 read_timing_views ss
-read_db $build/6_final.odb
+read_db [expr {$estimate_db ne "" ? $estimate_db : "$build/6_final.odb"}]
 routing_layers
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-# TRUNK_SPEF: another extraction of the same layout (sign-off's)
-if {[info exists ::env(TRUNK_SPEF)] && $::env(TRUNK_SPEF) ne ""} {
-  read_spef $::env(TRUNK_SPEF)
-} else {
-  read_spef $build/6_final.spef
-}
 
 # Taps by their instance names
 set ::trunk_taps {}
@@ -46,7 +51,30 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {![llength $::trunk_taps]} {
-  error "trunk_means: no trunk tap in $build/6_final.odb"
+  error "trunk_means: no trunk tap in the database read"
+}
+
+if {$estimate_db ne ""} {
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set ::trunk_parasitics placement
+  unset -nocomplain ::trunk_entry_correction_ps
+  set lines {}
+  dict for {name value} [trunk_means $trunk_port] {
+    lappend lines [format "trunk: %-28s %.1f ps" $name $value]
+  }
+  set channel [open $build/reports/trunk_estimates.rpt w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "trunk_means: [trunk_measure] estimates of $estimate_db"
+  puts [join $lines \n]
+  exit
+}
+
+# TRUNK_SPEF: another extraction of the same layout (sign-off's)
+if {[info exists ::env(TRUNK_SPEF)] && $::env(TRUNK_SPEF) ne ""} {
+  read_spef $::env(TRUNK_SPEF)
+} else {
+  read_spef $build/6_final.spef
 }
 set ::trunk_parasitics none
 if {[info exists ::env(FLAT_CLOCK_RPT)] && $::env(FLAT_CLOCK_RPT) ne ""} {
@@ -65,6 +93,7 @@ if {[info exists ::env(FLAT_CLOCK_RPT)] && $::env(FLAT_CLOCK_RPT) ne ""} {
     dict set flat $sink $latency
   }
   close $channel
+  # By trunk_measure: the mean of the sampled sinks, or the latest of all
   proc flat_mean {flat names what} {
     set values {}
     foreach name $names {
@@ -76,10 +105,13 @@ if {[info exists ::env(FLAT_CLOCK_RPT)] && $::env(FLAT_CLOCK_RPT) ne ""} {
     if {![llength $values]} {
       error "trunk_means: no sink for $what"
     }
+    if {[trunk_measure] eq "latest"} {
+      return [tcl::mathfunc::max {*}$values]
+    }
     return [mean $values]
   }
   sta::worst_slack_cmd max
-  set ::trunk_pins [trunk_tap_pins]
+  set ::trunk_pins [trunk_tap_pins [expr {[trunk_measure] eq "mean"}]]
   set routed [dict create]
   foreach entry [block_clock_pins $trunk_port] {
     set inst_name [lindex $entry 0]
@@ -102,7 +134,11 @@ if {[info exists ::env(FLAT_CLOCK_RPT)] && $::env(FLAT_CLOCK_RPT) ne ""} {
 # Estimates: the balance's closing lines, "trunk: NAME MEAN ps", or with a
 # correction "trunk: NAME MEAN ps (estimate EST ps)"
 set estimate [dict create]
-set channel [open $build/reports/4_cts_taps.rpt]
+set estimate_rpt $build/reports/4_cts_taps.rpt
+if {[info exists ::env(TRUNK_ESTIMATE_RPT)] && $::env(TRUNK_ESTIMATE_RPT) ne ""} {
+  set estimate_rpt $::env(TRUNK_ESTIMATE_RPT)
+}
+set channel [open $estimate_rpt]
 foreach line [split [read $channel] \n] {
   if {[regexp {^trunk: (\S+) +([-0-9.]+) ps$} $line -> name mean]} {
     dict set estimate $name $mean
@@ -112,17 +148,17 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-set lines [list [format "# %-26s %9s %9s %9s" entry estimate routed correction]]
+set lines [list "# [trunk_measure] of each entry, ps at SS" [format "# %-26s %9s %9s %9s" entry estimate routed correction]]
 dict for {name mean} $routed {
   if {![dict exists $estimate $name]} {
-    error "trunk_means: no tree-stage estimate for $name in 4_cts_taps.rpt"
+    error "trunk_means: no tree-stage estimate for $name in $estimate_rpt"
   }
   lappend lines [format "%-28s %9.1f %9.1f %+9.1f" $name [dict get $estimate $name] $mean \
     [expr {$mean - [dict get $estimate $name]}]]
 }
 dict for {name mean} $estimate {
   if {![dict exists $routed $name]} {
-    error "trunk_means: entry $name of 4_cts_taps.rpt not found in the routed top"
+    error "trunk_means: entry $name of $estimate_rpt not found in the routed top"
   }
 }
 set channel [open $build/reports/trunk_means.txt w]

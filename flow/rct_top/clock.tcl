@@ -58,36 +58,47 @@ set trunk_group_nodes  {divider trunk_net_2}
 # buffers that does not take it past the latest entry by more than the
 # tolerance; rounds repeat while the latest entry moves
 set trunk_tolerance_ps 8.0
+# The balance aligns each entry's latest sink by late arrivals at SS
+# (flow/lib/trunk.tcl, trunk_measure), since the insertion limit judges the
+# latest sink in flat timing: with the means aligned, R19's latest sinks
+# were bank 0's, 27 ps above its mean, while the top's small taps have no
+# spread. Late arrivals also carry what the midway missed at the clock
+# gates' taps (the east region's gates: 573.4 ps late against 531.6 ps
+# midway on R19's tree stage).
+set trunk_measure      latest
+# The east region's clock gates on taps of at most seven gates each, in bands
+# of y (trial T8: its registers 13 to 16 ps earlier at the tree stage)
+set trunk_gate_tap_max 7
 set trunk_pad_buffers  {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_pad_max      6
-# Each entry's correction to the tree stage's estimate, in ps: its mean in
-# the flat timing of the assembled design (late arrival at SS, derates in)
-# less the estimate that the balance closed on, for the routed top of run
-# R17 before its ECO (flow/lib/trunk_means.tcl on make flat's
-# SS_func.clock.rpt; the run's record gives the table). The balance reads
-# midway arrivals and each partition at its published mean: there the top's
-# own registers came 32 to 50 ps later in flat timing and the partitions' 10
-# to 27 ps earlier, which made R17's flat core skew 130.9 ps. The divider's
-# entry is the mean of the clk_csr registers. R17's partition views counted
-# the clock port's driving cell into their latency; the views written
-# without it publish means 26.8 ps (bank) and 29.0 ps (ingress) lower at SS,
-# so the partitions' corrections here are R17's (-20.0, -18.5, -14.6, -26.5
-# and -10.3 ps) plus that difference.
+# Each entry's correction to the tree stage's estimate, in ps: its latest
+# sink in the flat timing of the assembled design (late arrival at SS,
+# derates in) less the estimate by trunk_measure latest, without
+# corrections, on the tree stage's database. Read on run R19 (make
+# trunk-estimates on its 4_cts.odb, then make trunk-means on its routed top
+# with the flat run of R19h, flow/lib/trunk_means.tcl); the run's record
+# gives the table. The partitions come later flat than their pin plus
+# published latest latency, the top's small taps earlier than the placement
+# estimate of their clock wires, and the divider's clk_csr registers 42.7 ps
+# earlier. The east region's gate taps of trial T8 take the figure of the
+# single gate tap that R19 had.
 set trunk_entry_correction_ps {
-  u_bank0               6.8
-  u_bank1               8.3
-  u_bank2              12.2
-  u_bank3               0.3
-  u_ingress            18.7
-  east                 31.7
-  at_trunk_west_net_0  39.3
-  at_trunk_west_net_3  36.4
-  at_trunk_west_net_4  32.8
-  at_trunk_east_net_2  33.8
-  east_gates           50.4
-  west                 33.0
-  divider              77.1
-  at_trunk_east_net_0  39.7
+  u_bank0               13.5
+  u_bank1               18.7
+  u_bank2               10.4
+  u_bank3               13.0
+  u_ingress             11.7
+  east                 -10.9
+  at_trunk_west_net_0   -8.9
+  at_trunk_west_net_3   -9.8
+  at_trunk_west_net_4  -11.8
+  at_trunk_east_net_2  -13.2
+  east_gates_0           3.8
+  east_gates_1           3.8
+  east_gates_2           3.8
+  west                 -11.4
+  divider              -42.7
+  at_trunk_east_net_0  -13.1
 }
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # A tap net's load that is a cell of that list (the csr_aclk port buffer)
