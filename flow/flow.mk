@@ -224,17 +224,22 @@ top-eco: top-gds
 # Hold round on the top's ECO, in a folder of its own: the ECO reads the nets
 # of its own new cells without parasitics, and in run R19e a scan input
 # behind one of its clock buffers (clock_far) kept 2.1 ps too little hold at
-# FF. This round reads the routed ECO's extraction and repairs hold alone.
+# FF. This round reads the routed ECO's extraction, first trims the trunk's
+# pads where a top tap's latest register comes too late (trunk, run R20),
+# then repairs hold.
 TOP_ECO_HOLD := build/rct_top_eco2
+TOP_ECO_HOLD_REPAIRS := trunk hold
 
 top-eco-hold: top-eco
 	@mkdir -p $(TOP_ECO_HOLD) && cp build/rct_top/1_synth.v $(TOP_ECO_HOLD)/
-	@$(call flow_env,rct_top,$(TOP_ECO_HOLD),ECO_REPAIRS=hold) ECO_SOURCE=$(CURDIR)/$(TOP_ECO) ECO_REPAIRS=hold \
+	@$(call flow_env,rct_top,$(TOP_ECO_HOLD),ECO_REPAIRS=$(TOP_ECO_HOLD_REPAIRS)) ECO_SOURCE=$(CURDIR)/$(TOP_ECO) \
+	  ECO_REPAIRS="$(TOP_ECO_HOLD_REPAIRS)" \
 	  $(FLOW_STAGE) $(TOP_ECO_HOLD) eco \
 	  $(TOP_ECO)/stamps/gds.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco.tcl \
+	  $(FLOW_LIB)/clocktree.tcl $(FLOW_LIB)/trunk.tcl flow/rct_top/clock.tcl \
 	  flow/rct_top/setup.tcl flow/rct_top/eco.tcl constraints/rct_top.sdc \
 	  -- $(call openroad_at,top) $(FLOW_LIB)/eco.tcl
-	@$(call flow_env,rct_top,$(TOP_ECO_HOLD),ECO_REPAIRS=hold) $(FLOW_STAGE) $(TOP_ECO_HOLD) gds \
+	@$(call flow_env,rct_top,$(TOP_ECO_HOLD),ECO_REPAIRS=$(TOP_ECO_HOLD_REPAIRS)) $(FLOW_STAGE) $(TOP_ECO_HOLD) gds \
 	  $(TOP_ECO_HOLD)/stamps/eco.sha $(FLOW_LIB)/gds.sh scripts/gds.py \
 	  $(call flow_views,rct_top,rct_bank rct_ingress) \
 	  -- $(FLOW_LIB)/gds.sh

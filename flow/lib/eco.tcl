@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 # Reads the routed database in one mode (eco_mode: shift, the default, or
 # func) with its own extraction, repairs what the level's eco.tcl names
-# (eco_repairs: strip, clock_far, design, setup and hold, in that order;
+# (eco_repairs: strip, clock_far, trunk, design, setup and hold, in that order;
 # hold alone by default), and routes only what changed. design is slew, capacitance and
 # wire length, with eco_slew_margin_pct of margin.
 
@@ -182,6 +182,19 @@ if {"clock_far" in $eco_repairs} {
   }
   puts "eco: $count clock pins farther than $eco_clock_far_um um from their driver"
 }
+# Trunk trim (trunk, the top only): each top tap entry whose latest register
+# comes later than eco_trunk_latest_ps, by late arrival at SS on this
+# session's extraction, loses pads (flow/lib/trunk.tcl, trunk_trim); the
+# nets that now reach past a taken pad are routed again below
+set trunk_nets {}
+if {"trunk" in $eco_repairs} {
+  source $root/flow/$level/clock.tcl
+  source $root/flow/lib/clocktree.tcl
+  source $root/flow/lib/trunk.tcl
+  set ::trunk_parasitics none
+  lassign [trunk_trim $eco_trunk_latest_ps] trunk_nets trunk_report
+  puts [join $trunk_report \n]
+}
 if {"design" in $eco_repairs} {
   if {![info exists eco_slew_margin_pct]} {
     set eco_slew_margin_pct 0
@@ -326,6 +339,13 @@ foreach inst [$block getInsts] {
         }
       }
     }
+  }
+}
+foreach name $trunk_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    dict set destroyed $name 1
   }
 }
 puts "eco: [dict size $destroyed] nets lose their wires"

@@ -715,3 +715,90 @@ proc trunk_means {port} {
   }
   return $means
 }
+
+# -----------------------------------------------------------------------------
+# Trim on a routed top (the ECO's trunk repair)
+# -----------------------------------------------------------------------------
+# Each top tap entry whose latest register comes later than latest_ps, by
+# late arrival at SS on the session's parasitics, loses the pad nearest its
+# tap whose input another pad drives, one at a time: the nets of the trunk
+# and its nodes keep their wires, and only the short net that now reaches
+# past the taken pad must be routed again. A faster pad in place of a slow
+# one brought no entry earlier in a trial on R20's routed top. The
+# divider's entry (clk_csr) and the partitions'
+# pins are left alone. Returns the nets to route again and the report lines.
+proc trunk_trim {latest_ps} {
+  set block [ord::get_db_block]
+  set ::trunk_taps {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^trunk_tap_buf_(.+)$} [$inst getName] -> group]} {
+      lappend ::trunk_taps [list $group [$inst getName]]
+    }
+  }
+  if {![llength $::trunk_taps]} {
+    error "trunk: no trunk tap to trim"
+  }
+  sta::worst_slack_cmd max
+  set all_pins [trunk_tap_pins 0]
+  set nets {}
+  set report {}
+  foreach tap $::trunk_taps {
+    lassign $tap group inst_name
+    if {$group eq "divider" || ![dict exists $all_pins $inst_name]} {
+      continue
+    }
+    set pins [dict get $all_pins $inst_name]
+    set latest [trunk_pins_latest_ps $pins]
+    set start $latest
+    set steps 0
+    while {$latest > $latest_ps} {
+      # The pads above the tap, nearest first
+      set chain {}
+      set iterm [input_iterm [$block findInst $inst_name]]
+      while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match trunk_pad_* [[$driver getInst] getName]]} {
+          break
+        }
+        lappend chain [$driver getInst]
+        set iterm [input_iterm [$driver getInst]]
+      }
+      if {[llength $chain] < 2} {
+        lappend report [format "trunk trim: %-22s %.1f ps, no pad that another pad drives" $group $latest]
+        break
+      }
+      set pad [lindex $chain 0]
+      set in_net [[[input_iterm $pad] getNet] getName]
+      set out_net [[[$pad findITerm Y] getNet] getName]
+      set cell [[$pad getMaster] getName]
+      set name [$pad getName]
+      trunk_unbuffer $pad
+      foreach net [list $in_net $out_net] {
+        if {[$block findNet $net] ne "NULL" && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+      incr steps
+      sta::worst_slack_cmd max
+      set latest [trunk_pins_latest_ps $pins]
+      lappend report [format "trunk trim: %-22s %s out (%s), latest %.1f ps" $group $name $cell $latest]
+    }
+    lappend report [format "trunk trim: %-22s latest %.1f to %.1f ps against %.1f ps, %d pads out" \
+      $group $start $latest $latest_ps $steps]
+  }
+  return [list $nets $report]
+}
+
+proc trunk_pins_latest_ps {pins} {
+  set values {}
+  foreach pin $pins {
+    set late [trunk_late_ps $pin]
+    if {$late ne ""} {
+      lappend values $late
+    }
+  }
+  if {![llength $values]} {
+    error "trunk: no late clock arrival at a tap's registers"
+  }
+  return [tcl::mathfunc::max {*}$values]
+}

@@ -34,12 +34,21 @@ set eco_hold_margin_ps  15
 # (-117.8 ps read on csr_wready at FF where sign-off, one corner at a time,
 # reads R14e's +6.5 ps or more): their hold is sign-off's to judge
 set eco_hold_skip       {csr_*}
-# The bank's timing model gives each output its late clock-to-output delay
-# (bank 3's ret_out_ctx[0]: 242.5 ps in the FF view, 203.7 ps in the flat
-# netlist), so the top reads the hold of bank 3's outputs into u_egress
-# 54.1 ps better than the flat timing of R14f does (ret_out_ctx[0] into
-# u_egress.entry[3662] at FF: +45.7 ps against -8.4 ps), the output's slew
-# and the launch clock making up the rest. For the repair, bank 3's early delays are derated so
-# that the ECO reads those paths as the flat timing does. Bank 3 alone
-# drives the egress entries.
+# The bank's timing model gives each output its late clock-to-output delay,
+# so the top reads the hold of bank 3's outputs into u_egress better than
+# the flat timing does. On R19h at FF, ret_out_ctx[1] into
+# u_egress.entry[2091]: the model's arc 171.4 ps from the bank's clock pin
+# (0.95 early derate in), the flat netlist 148.8 ps, and the pin itself 9.8
+# ps later in the model (its BUFx2 pad drives the pin's lumped 11.6 fF):
+# +62.0 ps against +31.7 ps. For the repair, bank 3's early delays are
+# derated so that the ECO reads those paths no better than the flat timing
+# does: 0.77 reads that path as the flat run, 0.72 (set on R14f's models)
+# reads it 9 ps worse. Bank 3 alone drives the egress entries.
 set eco_hold_derate     {u_bank3 0.72}
+# The trunk trim of the hold round (make top-eco-hold): the top's own tap
+# entries read on the routed extraction as the flat timing reads them (R19:
+# within 0.3 ps at every tap), and R20's west and south-channel taps came
+# 594.1 to 601.4 ps, over the 595 ps limit, where the balance's corrections
+# from R19 had them at 589.7 to 591.5 ps. A pad taken out brings its entry
+# 17 to 22 ps earlier; 3 ps are kept under the limit.
+set eco_trunk_latest_ps 592.0
