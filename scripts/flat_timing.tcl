@@ -598,6 +598,120 @@ if {[catch {
     judge clk_core_skew_ps [expr {$last(clk_core) - $first(clk_core)}] <=100
     judge clk_core_insertion_ps $last(clk_core) <=595
     judge clk_csr_insertion_ps $last(clk_csr) <=714
+
+    # The trunk's share (the plan: clock pin to any tap at most 250 ps, the
+    # taps within 30 ps, every partition's sink range inside one 70 ps
+    # window). A tap is a partition's clock port, read at the cells that
+    # its port net drives inside the partition, or the input of one of the
+    # top's tap buffers (trunk_tap_buf_*); late arrivals at SS or FF. The
+    # arrival of each tap goes to the trunk_taps.rpt of the run.
+    set taps {}
+    foreach instance $partitions {
+      set port_net [[get_pins $instance/clk_core] net]
+      if {$port_net eq "NULL" || $port_net eq ""} {
+        error "$instance/clk_core has no net"
+      }
+      set loads {}
+      set connected [$port_net connected_pin_iterator]
+      while {[$connected has_next]} {
+        set pin [$connected next]
+        if {[$pin is_leaf] && [$pin is_load] && [level_of [get_full_name $pin]] eq $instance} {
+          lappend loads $pin
+        }
+      }
+      $connected finish
+      if {![llength $loads]} {
+        error "$instance/clk_core drives no cell inside $instance"
+      }
+      set late ""
+      foreach pin $loads {
+        set arrival [clock_arrival $pin clk_core rise]
+        if {$arrival ne "" && ($late eq "" || $arrival > $late)} {
+          set late $arrival
+        }
+      }
+      if {$late eq ""} {
+        error "no clk_core arrival at $instance's clock port"
+      }
+      lappend taps [list $late $instance]
+    }
+    set port_arrivals [lmap tap $taps {lindex $tap 0}]
+    emit trunk_partition_port_spread_ps [format %.1f [expr {[tcl::mathfunc::max {*}$port_arrivals] \
+      - [tcl::mathfunc::min {*}$port_arrivals]}]] - INFO
+    # The divider's tap is early by the plan (clk_csr on the core mean)
+    foreach pin [get_pins -quiet trunk_tap_buf_*/A] {
+      if {[get_full_name [$pin instance]] eq "trunk_tap_buf_divider"} {
+        continue
+      }
+      set arrival [clock_arrival $pin clk_core rise]
+      if {$arrival eq ""} {
+        error "no clk_core arrival at [get_full_name $pin]"
+      }
+      lappend taps [list $arrival [get_full_name [$pin instance]]]
+    }
+    if {[llength $taps] <= [llength $partitions]} {
+      error "no trunk tap buffer found"
+    }
+    set taps [lsort -real -index 0 $taps]
+    set channel [open $prefix.trunk_taps.rpt w]
+    foreach tap $taps {
+      puts $channel [format "%9.1f  %s" {*}$tap]
+    }
+    close $channel
+    judge trunk_latest_tap_ps [lindex $taps end 0] <=250
+    judge trunk_tap_spread_ps [expr {[lindex $taps end 0] - [lindex $taps 0 0]}] <=30
+    set window_first ""
+    set window_last ""
+    foreach instance $partitions {
+      if {$window_first eq "" || $earliest(clk_core,$instance) < $window_first} {
+        set window_first $earliest(clk_core,$instance)
+      }
+      if {$window_last eq "" || $latest(clk_core,$instance) > $window_last} {
+        set window_last $latest(clk_core,$instance)
+      }
+    }
+    judge partition_window_ps [expr {$window_last - $window_first}] <=70
+
+    # Station registers of neighbouring partitions (the plan's 30 ps): each
+    # chain register of a partition against the register of the same name
+    # in the next partition along the chain, which loads it through its
+    # chain input (rtl/rct_station.sv: each field from the same field of the
+    # station before, the hop count less one); the figure is the largest
+    # difference of a pair's late arrivals
+    # (by register name without its cell type: the ingress's reset flops
+    # are $_DFF_PN0_ where the bank's are $_DFF_P_)
+    set core_arrival [dict create]
+    foreach entry $arrivals(clk_core) {
+      lassign $entry arrival name edge
+      dict set core_arrival [regsub {\$_[A-Za-z0-9_]*/} $name /] $arrival
+    }
+    foreach {chain stations} {
+      beat_out {u_ingress u_bank0 u_bank1 u_bank2 u_bank3}
+      ret_out  {u_bank0 u_bank1 u_bank2 u_bank3}
+    } {
+      foreach from [lrange $stations 0 end-1] to [lrange $stations 1 end] {
+        set pairs 0
+        set worst 0.0
+        dict for {name arrival} $core_arrival {
+          if {![string match "$from/${chain}_*" $name]} {
+            continue
+          }
+          set other $to/[string range $name [string length $from/] end]
+          if {![dict exists $core_arrival $other]} {
+            error "station register $name has no $other"
+          }
+          incr pairs
+          set difference [expr {abs([dict get $core_arrival $other] - $arrival)}]
+          if {$difference > $worst} {
+            set worst $difference
+          }
+        }
+        if {!$pairs} {
+          error "no $chain station register in $from"
+        }
+        judge station_${chain}_${from}_ps $worst <=30
+      }
+    }
   }
 
 } message]} {

@@ -114,7 +114,7 @@ cover what `signoff` does not measure:
 
 | Target | Check | Limit |
 |---|---|---|
-| `make flat` | Flat timing of the assembled design, SS and FF, `func` and `shift`, with each level's netlist and parasitics; flat `clk_core` skew over every sink with register-file clock pins; insertion delay of `clk_core` and `clk_csr` | no violation; 100 ps; 595 ps and 714 ps |
+| `make flat` | Flat timing of the assembled design, SS and FF, `func` and `shift`, with each level's netlist and parasitics (every loaded net through a partition port must carry wire); flat `clk_core` skew over every sink with register-file clock pins; insertion delay of `clk_core` and `clk_csr` | no violation; 100 ps; 595 ps and 714 ps |
 | `make metrics` | Hold-buffer area per level and in total; SLVT share; utilization per partition | under 10%; at most 32%; 52% bank, 55% ingress |
 | `make scan-sim` | Shift simulation through every chain at every level, flat at the top | every chain returns its pattern |
 | `make reset-x` | Four-state Icarus simulation of the top RTL: no control output unknown after reset | no X |
@@ -129,8 +129,8 @@ Other targets:
 |---|---|
 | `make bank-route`, `ingress-route`, `top-route` | Flow of one level to GDS |
 | `make bank-views`, `ingress-views` | Partition views: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, latency |
-| `make bank-eco`, `ingress-eco`, `top-eco`, `top-eco-hold` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: hold; top: the `lrx_` delay cells out, hold again, far clock pins and slew, then a hold round on the routed ECO) |
-| `make trunk-means` | Each trunk entry's mean in a flat run's clock report against the tree stage's estimate: the corrections that `flow/rct_top/clock.tcl` gives the balance (`trunk-means-fails`: a cut report must stop it) |
+| `make bank-eco`, `ingress-eco`, `top-eco`, `top-eco-hold` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: hold; top: the `lrx_` delay cells out, hold again, far clock pins and slew, then a round on the routed ECO that takes a trunk pad out wherever a top tap's latest register comes after 592 ps, and repairs hold) |
+| `make trunk-estimates`, `trunk-means` | Each trunk entry's latest sink in a flat run's clock report against the balance's estimate on the tree stage (`trunk-estimates` makes those estimates again by the present measure): the corrections that `flow/rct_top/clock.tcl` gives the balance (`trunk-means-fails`: a cut report must stop it) |
 | `make ir-sram` | The top's power and drop checks of `signoff` with each partition's SRAMs at the specification's figures (diagnostic) |
 | `make handoff` | Hand-off views of every level under `build/handoff` (not final) |
 | `make bank-lanes2-synth` | Bank synthesis at `LANES = 2`, for the cell count |
