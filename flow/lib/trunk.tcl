@@ -721,9 +721,9 @@ proc trunk_means {port} {
 # -----------------------------------------------------------------------------
 # Each top tap entry whose latest register comes later than latest_ps, by
 # late arrival at SS on the session's parasitics, loses the pad nearest its
-# tap whose input another pad drives, one at a time: the nets of the trunk
-# and its nodes keep their wires, and only the short net that now reaches
-# past the taken pad must be routed again. A faster pad in place of a slow
+# tap whose input another pad drives, one at a time (trunk_unpad): the nets
+# of the trunk and its nodes keep their wires, and only the short net that
+# now reaches past the taken pad must be routed again. A faster pad in place of a slow
 # one brought no entry earlier in a trial on R20's routed top. The
 # divider's entry (clk_csr) and the partitions'
 # pins are left alone. Returns the nets to route again and the report lines.
@@ -768,15 +768,11 @@ proc trunk_trim {latest_ps} {
         break
       }
       set pad [lindex $chain 0]
-      set in_net [[[input_iterm $pad] getNet] getName]
-      set out_net [[[$pad findITerm Y] getNet] getName]
       set cell [[$pad getMaster] getName]
       set name [$pad getName]
-      trunk_unbuffer $pad
-      foreach net [list $in_net $out_net] {
-        if {[$block findNet $net] ne "NULL" && $net ni $nets} {
-          lappend nets $net
-        }
+      set net [trunk_unpad $pad]
+      if {$net ni $nets} {
+        lappend nets $net
       }
       incr steps
       sta::worst_slack_cmd max
@@ -787,6 +783,34 @@ proc trunk_trim {latest_ps} {
       $group $start $latest $latest_ps $steps]
   }
   return [list $nets $report]
+}
+
+# Takes a pad out of a routed database, in the database itself as the ECO's
+# strip does: its loads move to its input net, the pad and its output net
+# go, and the input net loses its wire. remove_buffers there stopped the
+# global router's incremental update (GRT-0703, no segment at the pin's
+# position). Returns the input net's name.
+proc trunk_unpad {pad} {
+  set in_net [[input_iterm $pad] getNet]
+  set out_net [[$pad findITerm Y] getNet]
+  if {[llength [$out_net getBTerms]]} {
+    error "trunk: pad [$pad getName] drives a port"
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $pad
+  if {[$out_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$out_net getWire]
+  }
+  odb::dbNet_destroy $out_net
+  if {[$in_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$in_net getWire]
+  }
+  return [$in_net getName]
 }
 
 proc trunk_pins_latest_ps {pins} {

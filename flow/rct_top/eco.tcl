@@ -50,5 +50,5 @@ set eco_hold_derate     {u_bank3 0.72}
 # within 0.3 ps at every tap), and R20's west and south-channel taps came
 # 594.1 to 601.4 ps, over the 595 ps limit, where the balance's corrections
 # from R19 had them at 589.7 to 591.5 ps. A pad taken out brings its entry
-# 17 to 22 ps earlier; 3 ps are kept under the limit.
-set eco_trunk_latest_ps 592.0
+# 17 to 22 ps earlier; 2 ps are kept under the limit.
+set eco_trunk_latest_ps 593.0
