@@ -695,14 +695,16 @@ core registers (run R4). The top's trunk is therefore placed by script
   tap net that drives a cell of the builder's buffer list is skipped by the
   builder, which left the 146 ``clk_csr`` registers of run R6 on one net
   behind the ``csr_aclk`` port buffer; that buffer is now a BUFx6f.
-- Each entry (a partition's pin plus its published mean, or a tap's
-  registers' mean) is padded with buffers, one at a time and each the
-  slowest of four cells that does not overshoot, up to the latest core
-  entry of the first round. Arrivals are midway between early and late,
-  on placement estimates; each entry adds its correction
-  (``trunk_entry_correction_ps``): its mean in the flat timing of an
-  earlier routed top (late arrivals, derates included) less the estimate
-  that the balance closed on there, read by ``make trunk-means``. The divider's pads go behind the test mux, on
+- Each entry (a partition's pin plus its published latest latency, or
+  the latest of a tap's sampled registers) is padded with buffers, one at
+  a time and each the slowest of four cells that does not overshoot, up to
+  the latest core entry of the first round. Arrivals are late ones at SS,
+  derates included, on placement estimates (``trunk_measure latest``):
+  the insertion limit judges the latest sink. Each entry adds its
+  correction (``trunk_entry_correction_ps``): its latest sink in the flat
+  timing of an earlier routed top less the balance's estimate on that
+  run's tree stage, read by ``make trunk-estimates`` and ``make
+  trunk-means``. The divider's pads go behind the test mux, on
   the ``clk_csr`` root, so that the divider register stays at the root and
   ``csr_aclk`` and the ``clk_csr`` registers move together (run R10).
 
@@ -730,7 +732,33 @@ ps at SS and 64.1 ps at FF, within the limit, and a core insertion of
 after the target of 586.1 ps, and even with every entry on that target,
 the east region's gated registers with no pad, the bank's own spread of
 27 ps above its mean would put its latest sinks at about 613 ps. Splitting that region's 21 clock gates over three
-taps brings them 13 to 16 ps earlier at the tree stage (trial T8). The clock-gate wrapper
+taps brings them 13 to 16 ps earlier at the tree stage (trial T8).
+
+Those flat figures were read with a flaw: the flat run read the top's
+parasitics last, which left every net through a partition port without
+wire. Read again with the partitions' parasitics after the top's, R19h
+reads 649.9 ps of core insertion and 111.7 ps of core skew at SS
+(``runs/2026-12-26-r20.rst``): the banks' clock port nets carry 7.1 fF
+inside the bank. The balance now aligns each entry's latest sink by late
+arrivals, on corrections read from R19 with the corrected flat run, and
+the east region's gates hang on three taps (run R20). Flat, R20 with its ECO
+(R20e) reads 78.5 ps of core skew and 601.5 ps of core insertion at SS,
+its partitions' latest sinks 582.1 to 593.5 ps: the top's own small taps
+came up to 601.5 ps on the routed top, where their corrections had them at
+591.5 ps. The top's hold round therefore first takes a pad out above any
+such tap whose latest register comes after 593 ps on the routed extraction
+(``trunk_trim``), and repairs hold after it; on R20e that brought the taps
+to 572.5 to 583.9 ps, and that round's detailed route stopped on a pin
+without access (run R20t).
+
+The trunk does not keep the plan's division of the insertion delay: the
+partitions' trees publish at most 214.2 ps (bank) and 186.9 ps (ingress)
+against 300 ps, and the pads that bring them to the top's gated registers
+sit on the trunk, so the partitions' ports come about 410 ps after the
+clock pin (R19h, flat) against the plan's 250 ps, and the top's small taps,
+whose registers hang right behind them, later still. The partitions'
+ports agree within 12.2 ps and their sink ranges lie in one 64.3 ps
+window. ``make flat`` reports these figures with the plan's limits. The clock-gate wrapper
 ``rct_icg`` gates elastic-buffer entries, egress FIFO entries and idle bank
 lanes, and its branches are balanced with the rest of their tree.
 

@@ -66,6 +66,11 @@ T8      --          rct_top      tree stage, trial    --         --           --
 R19     03c0ed6     rct_top      detailed route       +30.7      0            --         0         --     views without the clock driver, balance on R17's flat corrections: routed clean, 1,231 hold buffers at the tree (3.28%) (record)
 R19e    03c0ed6     rct_top      sign-off (ECO)       +52.2      0            -2.1       0         0      SIGNOFF FAIL, 28 passed: hold -2.1 ps at FF on one scan input behind an ECO clock buffer; flat skew 91.8 ps, insertion 629.8 ps
 R19h    bbf8ebe     rct_top      sign-off (ECO)       +53.0      0            +6.2       0         0      hold round on R19e: SIGNOFF OPEN, 29 passed, only ``ir`` open; flat skew 91.6 ps, insertion 629.8 ps, flat hold -0.7 ps at FF
+F1      85d9acb     rct_top      flat, R19h           +26.4      0            +6.7       --        --     partitions' parasitics read after the top's: hold +6.7 ps at FF, skew **111.7** ps, insertion **649.9** ps at SS (was 91.6, 629.8) (record R20)
+R20     ac0339c     rct_top      detailed route       +37.0      0            --         0         --     balance by latest sinks on R19's corrections, east gates on three taps: 106 pads, 1,278 hold buffers at the tree (3.40%); routed clean (record R20)
+R20e    ac0339c     rct_top      sign-off (ECO)       +61.7      0            +9.5       0         0      SIGNOFF OPEN, 29 passed, only ``ir`` open; flat insertion **601.5** ps (the west tap), skew 78.5 ps, hold +6.7 ps at FF
+R20h    ad64741     rct_top      ECO, routing         --         --           --         --        --     hold round alone on R20e: stopped in its detailed route so that R20t would finish sooner
+R20t    2cc6756     rct_top      ECO, routing         --         --           --         --        --     trunk trim (5 pads out, taps 594.2-601.5 to 572.5-583.9 ps) and hold: detailed route stopped on DRT-1231 at ``u_egress.entry[1732]/D``, no new cell near it
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -108,7 +113,12 @@ R19 ran the top's stages from the floorplan by the stage commands of
 ``make top-eco`` at 8 threads, in a checkout of its own with copies of
 the partitions' builds, whose views alone were written again; T8 ran at 3
 threads on R19's placement (``runs/2026-12-26-r17e-r19.rst``). R19's setup is the flow's own final
-report. C5 and T4 ran in sessions of
+report. R20 ran the top's stages from its tree stage in the same way, on
+R19's placement and the same partition copies, at 8 threads, and so did
+its ECO R20e (whose stage ended with a Tcl error after its last command,
+the script having been edited in that checkout during the run) and the
+rounds R20h and R20t, side by side at 8 threads each; F1 is ``make flat``
+on R19h's sign-off inputs (``runs/2026-12-26-r20.rst``). C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.

@@ -22,36 +22,36 @@ pins.*
 
 ![rct_top routed](doc/images/rct_top.png)
 
-*`rct_top` routed (run R19 with its ECO R19e; the hold round R19h adds 48
-cells), its M7 to M9 straps and the
-cells' implant and outline layers left out of the picture: 560.2 x 112 um,
-the ingress and four banks as hardened blocks, the top's west region and
-the egress in the east region, the clock trunk in the south channel.*
+*`rct_top` routed (run R20 with its ECO R20e), its M7 to M9 straps and
+the cells' implant and outline layers left out of the picture: 560.2 x
+112 um, the ingress and four banks as hardened blocks, the top's west
+region and the egress in the east region, the clock trunk in the south
+channel.*
 
 **Status: not signed off.** Every level has been taken to GDS and through
 `signoff run`, each after a functional ECO on its routed database. The
 partitions of record are the bank R15 with its ECO R15e and the ingress
 R16 with its ECO R16e, built by `make` in a clean clone: `rct_bank-eco`
 and `rct_ingress-eco` give SIGNOFF PASS (28 checks each). The top of record
-is R19 with its ECO R19e and the ECO's hold round R19h
-(`runs/2026-12-26-r17e-r19.rst`): SIGNOFF OPEN, 29 checks passed, and
-only `ir` open under its pending row (3.53% on VDD and 3.35% on VSS
-against 2.5%; sign-off counts each SRAM at its Liberty power plus the
-limits' 2 mW, and with the SRAMs at the specification's figures alone the
-top drops 1.35% and 1.53%, `make ir-sram`). The RTL is frozen at commit
-bcdb1ed.
+is R20 with its ECO R20e (`runs/2026-12-26-r20.rst`): SIGNOFF OPEN, 29 checks passed, and only `ir` open under its pending row (3.53% on VDD and 3.35% on VSS against 2.5%; sign-off counts each SRAM at its Liberty power plus the limits' 2 mW, and with the SRAMs at the specification's figures alone the top drops 1.35% and 1.53%, `make ir-sram`). The RTL
+is frozen at commit bcdb1ed.
 
-The project's own flat timing of R19h meets setup and the flat skew limit
-at both corners (91.6 ps at SS, 64.1 ps at FF); it misses hold by 0.7 ps
-at FF on three paths from bank 3's `ret_out_ctx[1]` into the egress, which
-sign-off reads as met through the bank's timing model, and it misses the
-core insertion limit: 629.8 ps at SS against 595 ps (R17e: 636.0 ps with
-130.3 ps of skew; R14h: 673.1 ps). Two causes of R17's skew were found and fixed: the partitions'
-views counted the clock port's driving cell into their latency and their
-timing arcs, and the trunk balance read midway arrivals where flat timing
-judges late ones, 32 to 50 ps apart at the top's gated registers. The
-balance now adds to each entry its correction from an earlier run's flat
-timing (`make trunk-means`).
+The project's flat timing had read every net through a partition port
+without wire (the top's parasitics were read last); read correctly, the
+previous top R19h has 111.7 ps of core skew and 649.9 ps of core
+insertion at SS. R20 balances each trunk entry's latest sink by late
+arrivals on corrections read with the corrected flat run, with the east
+region's clock gates on three taps. Flat, R20e meets setup and hold at
+both corners (hold +6.7 ps at FF), the core skew limit (78.5 ps at SS,
+61.4 ps at FF) and the station-register limit (18.0 ps at worst), and
+misses core insertion by 6.5 ps: 601.5 ps at SS, on two of the top's own
+small taps. The top's hold round now first takes a trunk pad out above any
+such tap (`trunk_trim`); its run on R20e (R20t) brought those taps to
+572.5 to 583.9 ps, but its detailed route stopped on DRT-1231 at an egress
+flip-flop. The plan's split of the insertion delay between trunk and
+partition trees is not the design's: the trunk reaches the partitions'
+ports at about 350 to 380 ps and the top's small taps at up to 546.7 ps,
+against 250 ps.
 
 ## Targets and results
 
@@ -62,29 +62,31 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 |---|---|---|---|
 | Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R13e, R14h |
 | Bench runs passing | 12 of 12 | 12 of 12 at every level | R12e, R13e, R14h |
-| Gate-level runs, top | every run | 24 of 24 | R19h |
+| Gate-level runs, top | every run | 24 of 24 | R20e |
 | Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14h |
 | Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14h |
-| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +53.0 ps | R15e, R16e, R19h |
-| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.7 ps / +10.5 ps (R19e: -2.1 ps on one scan input) | R15e, R16e, R19h |
-| Shift-mode setup and hold, every level | 0 or more | met (top: +5,907.2 ps setup at SS, +6.2 ps hold at SS, +8.2 ps at FF) | R15e, R16e, R19h |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +61.7 ps | R15e, R16e, R20e |
+| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.7 ps / +9.5 ps (SS +35.0 ps) | R15e, R16e, R20e |
+| Shift-mode setup and hold, every level | 0 or more | met (top: +5,923.4 ps setup at SS, +35.0 ps hold at SS, +9.5 ps at FF) | R15e, R16e, R20e |
 | Utilization, bank / ingress (routed) | at least 52% / 55% | 53.14% / 61.08% | `make metrics` on R15e, R16e |
-| Hold-buffer area, bank / ingress / top / total | under 10% | 5.63% / 7.44% / 6.24% / 6.33% | `make metrics` on R15e, R16e, R19h |
-| SLVT share, bank / ingress / top / total | at most 32% | 4.88% / 2.75% / 3.63% / 4.02% | `make metrics` on R15e, R16e, R19h |
+| Hold-buffer area, bank / ingress / top / total | under 10% | 5.63% / 7.44% / 6.40% / 6.36% | `make metrics` on R15e, R16e, R20e |
+| SLVT share, bank / ingress / top / total | at most 32% | 4.88% / 2.75% / 3.61% / 4.01% | `make metrics` on R15e, R16e, R20e |
 | Published partition latency at SS | inside one 70 ps window each | bank 161.8 to 214.2 ps, ingress 164.3 to 186.9 ps (views without the clock driver); with it 188.7 to 241.0 ps and 193.3 to 216.0 ps | views of R15e, R16e |
-| Top trunk, entries at SS | one window | 600.1 to 622.0 ps against 618.5 ps (placement estimate) | R14 |
-| Clock-pin slew at TT | 60 ps | met at every level | R15e, R16e, R19h |
-| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R16e, R19h |
+| Trunk, clock pin to any tap / taps' spread | 250 ps / 30 ps | **546.7** / **194.8** ps at SS (partitions' ports 351.8 to 382.9 ps; the top's small taps up to 546.7 ps) | `make flat` on R20e |
+| Partitions' sink ranges, one window | 70 ps | 65.0 ps at SS, 60.0 ps at FF | `make flat` on R20e |
+| Station registers of neighbouring partitions | 30 ps | 18.0 ps at SS (ingress to bank 0), 15.1 ps at FF | `make flat` on R20e |
+| Clock-pin slew at TT | 60 ps | met at every level | R15e, R16e, R20e |
+| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R16e, R20e |
 | Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% (R13e) / **3.53%** (VDD), **3.35%** (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R15e, R13e, R19h; `make ir-sram` on R14h |
-| DRC markers judged | 0 | 0 at every level | R15e, R16e, R19h |
-| LVS and routing | pass | pass at every level | R15e, R16e, R19h |
-| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R15e, R16e, R19h |
+| DRC markers judged | 0 | 0 at every level | R15e, R16e, R20e |
+| LVS and routing | pass | pass at every level | R15e, R16e, R20e |
+| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R15e, R16e, R20e |
 | Four-state reset simulation | no X | pass | `make reset-x` |
-| Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.9 ps at SS, **-0.7 ps** at FF (three paths from bank 3's `ret_out_ctx[1]`) | `make flat` on R19h, R15e, R16e |
-| Flat `clk_core` skew, every core sink | 100 ps | 91.6 ps at SS, 64.1 ps at FF (R17e: 130.3 ps, R14h: 97.5 ps at SS) | `make flat` on R19h, R15e, R16e |
-| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | **629.8** / 585.3 ps at SS, 387.9 / 340.7 ps at FF (R17e: 636.0 ps, R14h: 673.1 ps at SS) | `make flat` on R19h, R15e, R16e |
-| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS; `rct_top` R19h: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R19h |
-| `clk_csr` against the core mean | within 50 ps | mean 582.2 against 583.9 ps at SS, 337.7 against 356.9 ps at FF (late arrivals, flat) | `make flat` on R19e |
+| Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.7 ps at SS, +6.7 ps at FF | `make flat` on R20e, R15e, R16e |
+| Flat `clk_core` skew, every core sink | 100 ps | 78.5 ps at SS, 61.4 ps at FF (R19h read correctly: 111.7 ps at SS) | `make flat` on R20e, R15e, R16e |
+| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | **601.5** / 588.9 ps at SS, 371.9 / 341.5 ps at FF (R19h read correctly: 649.9 ps at SS) | `make flat` on R20e, R15e, R16e |
+| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS; `rct_top` R20e: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R20e |
+| `clk_csr` against the core mean | within 50 ps | mean 586.0 against 561.8 ps at SS, 339.1 against 344.0 ps at FF (late arrivals, flat) | `make flat` on R20e |
 | Power, workload | -- | 283.6 mW at TT (banks 64.67 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R19h; `make ir-sram` on R14h |
 
 ## Building and testing
@@ -100,8 +102,8 @@ The test command is:
 It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
 and `signoff run --early` at every level. `.ci/run` installs what it needs and
-calls it. From a clean clone of commit 84a81c4, at `THREADS=3`, it passed
-all 11 steps in about 20 minutes.
+calls it. From a clean clone of commit 2cc6756, at `THREADS=4`, it passed
+all 11 steps (1,052 s of steps).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
@@ -114,7 +116,7 @@ cover what `signoff` does not measure:
 
 | Target | Check | Limit |
 |---|---|---|
-| `make flat` | Flat timing of the assembled design, SS and FF, `func` and `shift`, with each level's netlist and parasitics (every loaded net through a partition port must carry wire); flat `clk_core` skew over every sink with register-file clock pins; insertion delay of `clk_core` and `clk_csr` | no violation; 100 ps; 595 ps and 714 ps |
+| `make flat` | Flat timing of the assembled design, SS and FF, `func` and `shift`, with each level's netlist and parasitics (every loaded net through a partition port must carry wire); flat `clk_core` skew over every sink with register-file clock pins; insertion delay of `clk_core` and `clk_csr`; the plan's trunk share: latest trunk tap, tap spread, partition window, station registers of neighbouring partitions | no violation; 100 ps; 595 ps and 714 ps; 250, 30, 70 and 30 ps |
 | `make metrics` | Hold-buffer area per level and in total; SLVT share; utilization per partition | under 10%; at most 32%; 52% bank, 55% ingress |
 | `make scan-sim` | Shift simulation through every chain at every level, flat at the top | every chain returns its pattern |
 | `make reset-x` | Four-state Icarus simulation of the top RTL: no control output unknown after reset | no X |
@@ -165,27 +167,36 @@ earlier runs at the counts that the run table gives.
   specification's figures the top drops 1.35% and 1.53% (`make ir-sram`,
   specification section 11.3). The row stays pending until the limits and
   the register files' power count the SRAMs once.
-- Core insertion 629.8 ps at SS against 595 ps (R19e and R19h; R17e 636.0 ps, R14h
-  673.1 ps). The balance now takes each entry's correction from R17's flat
-  timing (`runs/2026-12-26-r17e-r19.rst`): bank 0 came 16.7 ps after the
-  target of 586.1 ps, the other entries within -15.3 and +8.1 ps of it.
-  The target is the east region's gated registers, the latest entry with
-  no pad; with every entry on it, the bank's own spread would still put
-  its latest sinks near 613 ps. Next: corrections read from R19 (`make
-  trunk-means`), the east region's gates on three taps (trial T8, 13 to 16
-  ps earlier at the tree stage), the ingress's tree without the builder's
-  chains (trial T7, 14 ps earlier), and pads whose flat delay the balance
-  reads (three BUFx2 pads took 60.3 ps early where the estimate gave 30.7
-  ps).
-- Flat hold at FF: -0.7 ps on three paths from bank 3's `ret_out_ctx[1]`
-  into the egress (R19h), which sign-off reads as met through the bank's
-  timing model; the ECO's hold repair derates bank 3's early delays by
-  0.72 for those paths, set on R14f's models, before the views lost the
-  clock driver. R19e's one sign-off miss (-2.1 ps at FF on
-  `u_egress.entry[3181]/SI`, behind a clock buffer that the ECO added) is
-  repaired by the hold round (`make top-eco-hold`, R19h: 48 cells).
+- Core insertion 601.5 ps at SS against 595 ps (R20e; R19h read with the
+  corrected flat script 649.9 ps). The latest sinks hang on two of the
+  top's own small taps (`west` and `at_trunk_east_net_0`), whose routed
+  arrivals came 10 ps over the balance's corrected estimates; the
+  partitions' latest sinks lie at 582.1 to 593.5 ps. The hold round's trunk
+  trim brought those taps to 572.5 to 583.9 ps on R20e (R20t), but its
+  detailed route stopped on DRT-1231 at `u_egress.entry[1732]/D` with no
+  new cell near it, so no routed top with the trim exists yet. `make
+  top-eco-hold` runs that trim; from a clean build it would meet the same
+  stop unless the router's behaviour there changes. Three attempts on the
+  balance are recorded (R17 midway means, R19 corrected means, R20 latest
+  sinks); the fourth step is the trim on a routed top.
+- The plan's split of the 595 ps between the trunk (250 ps, taps within 30
+  ps) and the partitions' trees (300 ps) is not the design's: the
+  partitions' trees publish at most 214.2 ps, the trunk with its pads
+  reaches their ports at 351.8 to 382.9 ps and the top's small taps, whose
+  registers hang right behind them, at up to 546.7 ps (R20e, flat at SS:
+  tap spread 194.8 ps). The partitions' sink ranges do lie in one 65.0 ps
+  window and the station registers within 18.0 ps.
+- R19e's one sign-off miss (-2.1 ps at FF on `u_egress.entry[3181]/SI`,
+  behind a clock buffer that the ECO added) was repaired by the hold round
+  (R19h); R20e, signed off without such a round, meets hold at FF by +9.5 ps, on that same scan input.
+- The flat runs before 85d9acb read every net through a partition port
+  without wire (`runs/2026-12-26-r20.rst`, section 1); their skew,
+  insertion and hold figures (R14h to R19h) were optimistic for the banks'
+  clock and pessimistic for hold across the boundaries. The ECO's bank-3
+  hold derate (0.72) was set on such readings; with the corrected flat run
+  0.77 would match R19h's worst path, and 0.72 is kept as the safer value.
 - The top's ECO and its hold round reroute every net whose pins moved,
-  which took 3,877 s on R19e.
+  which took about 80 minutes on R20e.
 - GDS without a date (from 73bc540): the partitions' and the top's GDS
   streamed by `make` now differ from those that R15e's, R16e's and R19e's
   sign-off runs judged, so a new `make signoff` judges them again. R17e's
@@ -217,9 +228,12 @@ earlier runs at the counts that the run table gives.
   since R16 met sign-off's slew limits without it.
 - `make` from a clean checkout: every level was built by `make` in a clean
   clone (R15, R16 and R17 with its ECO R17e, at the pinned thread counts).
-  R19 ran the top's stages from the floorplan by the stage commands of
-  `make top-eco` in a checkout of its own, on copies of the partitions'
-  builds whose views alone were written again (the partitions' tree stage
-  reads `flow/lib/trunk.tcl`, whose changes it does not call, so `make`
-  would run those stages again). `FLOW_DRY_RUN=1 make TARGET` names the
-  stages that a run would redo.
+  R19 and R20 ran the top's stages by the stage commands of `make
+  top-eco` and `make top-eco-hold` in a checkout of their own, on copies of
+  the partitions' builds whose views alone were written again: the
+  partitions' tree stage lists `flow/lib/trunk.tcl` among its inputs, so
+  `make` would run the partitions' stages again. Run again at the pinned
+  counts with the flow of ac0339c, both partitions' tree stages wrote R15's
+  and R16's databases byte for byte (`runs/2026-12-26-r20.rst`, section
+  3); their later stages were not run again. `FLOW_DRY_RUN=1 make TARGET`
+  names the stages that a run would redo.
