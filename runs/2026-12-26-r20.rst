@@ -43,10 +43,10 @@ runs did.
 From 85d9acb the partitions are read again after the second read of the
 top, and ``boundary_nets_without_wire`` stops the run where any loaded net
 through a partition port has no wire (3,170 nets on R19h, none bare).
-``make                  flat-fails`` shows it stopping with the old order
+``make flat-fails`` shows it stopping with the old order
 (``FLAT_PARTITIONS_LAST=0``: 3,129 of the 3,170 nets bare).
 
-``make                  flat`` on R19h again (``build/flat_r19h_fix``):
+``make flat`` on R19h again (``build/flat_r19h_fix``):
 
 ==================================  ==============  ==============
 Figure                              SS              FF
@@ -79,7 +79,7 @@ publish, a tap at the latest of its sampled registers. Late arrivals also
 carry what the midway missed at the clock gates' tap: on R19's tree stage
 the east region's gates read 573.4 ps late against 531.6 ps midway.
 
-``make                  trunk-estimates`` on R19's tree stage (by the new measure, no
+``make trunk-estimates`` on R19's tree stage (by the new measure, no
 corrections) and ``make trunk-means`` on R19's routed top with the
 corrected flat run of R19h (the latest of all sinks of each entry) give
 the corrections that R20 uses:
@@ -192,7 +192,7 @@ script as it goes. The database, DEF, netlist and SPEF had been written;
 the next stages ran by hand on them.
 
 The trunk trim (section 6) first ran in the hold round on R20e with
-``remove_buffers``,     which stopped the global router's incremental update
+``remove_buffers``, which stopped the global router's incremental update
 (GRT-0703). Two rounds then ran side by side on R20e at 8 threads each:
 R20h, hold alone (``ECO_REPAIRS=hold``, the round of R19h), and R20t, the
 trim by ``trunk_unpad`` and then hold (``ECO_REPAIRS="trunk hold"``, the
@@ -201,7 +201,7 @@ round that ``make top-eco-hold`` now runs).
 6. The trunk trim
 =================
 
-``trunk_trim``          (``flow/lib/trunk.tcl``) reads each of the top's own tap
+``trunk_trim`` (``flow/lib/trunk.tcl``) reads each of the top's own tap
 entries on the routed extraction, where R19 showed them within 0.3 ps of
 the flat run, and takes out the pad nearest the tap whose input another pad
 drives, one at a time, until the entry's latest register comes at most at
@@ -222,7 +222,7 @@ Entry                     Before    After     Pad taken out
 ========================  ========  ========  ===============
 
 (ps at SS, late; the trial's threshold was 592 ps; at 593 ps
-``east_gates_1``        keeps its pad.) The "after" figures read the changed net
+``east_gates_1`` keeps its pad.) The "after" figures read the changed net
 without wire until it is routed again. A faster cell in place of a slow pad
 brought no entry earlier in an earlier trial on R20's routed top.
 
@@ -235,7 +235,15 @@ in its second iteration; the ECO's retry moves only new cells, so the
 round ended. R20h had been stopped to let R20t finish sooner. The ECO R20e
 itself, before any round, was therefore signed off and timed flat.
 
-``make                  flat`` on R20e (``build/flat_r20e``):
+Sign-off (``signoff/rct_top.toml``, ``-j 8``, ``--record``): **SIGNOFF
+OPEN, 29 passed**, only ``ir`` open under its pending row (3.53% on VDD,
+3.35% on VSS, 283.6 mW). Setup +61.7 ps at SS; hold +35.0 ps at SS and
++9.5 ps at FF in ``func`` and ``shift``, the FF figure on the scan input
+behind an ECO clock buffer that R19e missed by 2.1 ps; electrical (worst
+slew 291.2 ps against 320 ps), DRC 0, LVS, levels, equivalence, bench,
+gatesim 24 of 24 and mutants passed.
+
+``make flat`` on R20e (``build/flat_r20e``):
 
 ==================================  ==============  ==============
 Figure                              SS              FF
@@ -263,6 +271,6 @@ readings the latest sink would be bank 2's at 593.5 ps; that was not run
 to the end. Against F1 (R19h read by the corrected script): insertion
 649.9 to 601.5 ps, skew 111.7 to 78.5 ps.
 
-``make                  metrics`` on R20e: the top's hold buffers 6.40% of its cell area
+``make metrics`` on R20e: the top's hold buffers 6.40% of its cell area
 (6.36% in all), SLVT 3.61% (4.01% in all). ``make scan-sim`` (netlists of
 the routed databases, ``SCAN_SIM_STAGE=6_final``) passed every chain.
