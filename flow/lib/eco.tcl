@@ -310,17 +310,10 @@ proc destroy_wires {inst {keep_clocks 0}} {
   }
 }
 set margin [expr {round($neighbour_um * $dbu)}]
-foreach inst [$block getInsts] {
-  # A cell kept at its size, or swapped to another threshold of the same
-  # size, keeps its pins where they were and its wires
-  if {[dict exists $before [$inst getName]]} {
-    set old [regsub {_(L|R|SL)$} [dict get $before [$inst getName]] {}]
-    set new [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
-    if {$old eq $new} {
-      continue
-    }
-  }
-  destroy_wires $inst
+# Signal nets of the cells within the margin of inst lose their wires
+# (buckets as placed after the ECO's detailed placement; clocks keep theirs)
+proc destroy_neighbour_wires {inst} {
+  global margin bucket_um dbu buckets
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $margin}]
   set x1 [expr {[$box xMax] + $margin}]
@@ -340,6 +333,19 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+foreach inst [$block getInsts] {
+  # A cell kept at its size, or swapped to another threshold of the same
+  # size, keeps its pins where they were and its wires
+  if {[dict exists $before [$inst getName]]} {
+    set old [regsub {_(L|R|SL)$} [dict get $before [$inst getName]] {}]
+    set new [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]
+    if {$old eq $new} {
+      continue
+    }
+  }
+  destroy_wires $inst
+  destroy_neighbour_wires $inst
 }
 foreach name $trunk_nets {
   set net [$block findNet $name]
@@ -395,18 +401,27 @@ for {set attempt 1} {[dict size $destroyed] > 0} {incr attempt} {
     }
     set near [eco_move_new_cells_near [$iterm getInst]]
     if {![llength $near]} {
-      error "eco: detailed route failed on $pin, with no new cell near it: $message"
+      # No new cell beside it: the nets of its cell (below) and the signal
+      # nets of its neighbours lose their wires too and are routed again
+      # (run R20t's ECO stopped on u_egress.entry[1732]$_DFF_P_/D with no
+      # new cell within 2 um; the ECO notes of the sign-off command's
+      # closing help give the same cure for DRT-1231 on untouched nets)
+      puts "eco: attempt $attempt, $pin has no access point and no new cell near it; its cell's and its neighbours' nets are routed again"
+      destroy_neighbour_wires [$iterm getInst]
+      continue
     }
     puts "eco: attempt $attempt, $pin has no access point; [llength $near] new cells near it move"
     lappend moved {*}$near
   }
   global_route -start_incremental
-  set_placement_padding -instances [eco_sta_instances $moved] -left 2 -right 2
-  set places [dict create]
-  foreach inst $moved {
-    dict set places [$inst getName] [$inst getLocation]
+  if {[llength $moved]} {
+    set_placement_padding -instances [eco_sta_instances $moved] -left 2 -right 2
+    set places [dict create]
+    foreach inst $moved {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+    detailed_placement
   }
-  detailed_placement
   foreach inst $moved {
     puts "eco: [$inst getName] from [dict get $places [$inst getName]] to [$inst getLocation]"
     destroy_wires $inst
