@@ -184,6 +184,33 @@ floorplan-check-fails: bank-gpl
 
 .PHONY: ci-bank-gpl check floorplan-check floorplan-check-fails
 
+# Routing faults (flow/lib/route_faults.tcl), which the ECO stages count after
+# their detailed route: the parser on the case reports (CI), and the count on
+# a routed database, which must fail once tests/cases/route_fault_damage.tcl
+# has added one fault
+ROUTE_FAULTS_DB ?= build/rct_bank_eco/6_final.odb
+
+route-faults-check:
+	@ROUTE_FAULTS_TEST=parse tclsh scripts/route_faults_test.tcl
+
+route-faults-fails:
+	@test -s $(ROUTE_FAULTS_DB) || { echo "route-faults-fails: no routed database $(ROUTE_FAULTS_DB)"; exit 1; }
+	@mkdir -p build/route_faults
+	@ROUTE_FAULTS_TEST=db ROUTE_FAULTS_DB=$(ROUTE_FAULTS_DB) ROUTE_FAULTS_REPORT=build/route_faults/clean.rpt \
+	  $(OPENROAD) scripts/route_faults_test.tcl > build/route_faults/clean.log 2>&1 \
+	  || { tail -n 20 build/route_faults/clean.log; echo "route-faults-fails: $(ROUTE_FAULTS_DB) is not clean"; exit 1; }
+	@grep '^route faults' build/route_faults/clean.log
+	@if ROUTE_FAULTS_TEST=db ROUTE_FAULTS_DB=$(ROUTE_FAULTS_DB) ROUTE_FAULTS_DAMAGE=tests/cases/route_fault_damage.tcl \
+	  ROUTE_FAULTS_REPORT=build/route_faults/damaged.rpt \
+	  $(OPENROAD) scripts/route_faults_test.tcl > build/route_faults/damaged.log 2>&1; then \
+	  echo "route-faults-fails: the damaged database passed"; exit 1; fi
+	@grep -q '^route faults: 1 ' build/route_faults/damaged.log \
+	  || { tail -n 20 build/route_faults/damaged.log; echo "route-faults-fails: the damaged database failed for another reason"; exit 1; }
+	@grep '^route faults' build/route_faults/damaged.log
+	@echo "route-faults-fails: PASS (one added fault was counted)"
+
+.PHONY: route-faults-check route-faults-fails
+
 # -----------------------------------------------------------------------------
 # ECO on the routed ingress: slew and hold repair (flow/rct_ingress/eco.tcl),
 # in a folder of its own
@@ -226,14 +253,15 @@ top-eco: top-gds
 # behind one of its clock buffers (clock_far) kept 2.1 ps too little hold at
 # FF. This round reads the routed ECO's extraction, first trims the trunk's
 # pads where a top tap's latest register comes too late (trunk, run R20),
-# then repairs hold.
+# then repairs hold. Its detailed route may leave faults to the route round
+# below (ECO_ROUTE_FAULTS_LEFT=1): run R20u's ended with 256.
 TOP_ECO_HOLD := build/rct_top_eco2
 TOP_ECO_HOLD_REPAIRS := trunk hold
 
 top-eco-hold: top-eco
 	@mkdir -p $(TOP_ECO_HOLD) && cp build/rct_top/1_synth.v $(TOP_ECO_HOLD)/
 	@$(call flow_env,rct_top,$(TOP_ECO_HOLD),ECO_REPAIRS=$(TOP_ECO_HOLD_REPAIRS)) ECO_SOURCE=$(CURDIR)/$(TOP_ECO) \
-	  ECO_REPAIRS="$(TOP_ECO_HOLD_REPAIRS)" \
+	  ECO_REPAIRS="$(TOP_ECO_HOLD_REPAIRS)" ECO_ROUTE_FAULTS_LEFT=1 \
 	  $(FLOW_STAGE) $(TOP_ECO_HOLD) eco \
 	  $(TOP_ECO)/stamps/gds.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco.tcl \
 	  $(FLOW_LIB)/clocktree.tcl $(FLOW_LIB)/trunk.tcl flow/rct_top/clock.tcl \
@@ -245,6 +273,43 @@ top-eco-hold: top-eco
 	  -- $(FLOW_LIB)/gds.sh
 
 .PHONY: top-eco-hold
+
+# Route round on the hold round, in a folder of its own: the hold round's
+# placement loses every wire but the supplies' (flow/lib/unroute.tcl) and
+# the flow's own route stages route it anew (global route, detailed route
+# with pin access for every cell, fill, netlist and parasitics); the round
+# stops if the detailed route leaves any fault. This is the top's layout of
+# record (run R20w on R20u's placement).
+TOP_ECO_ROUTE := build/rct_top_eco3
+top_route_inputs = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/route.tcl $(FLOW_LIB)/check.tcl \
+  flow/rct_top/setup.tcl flow/rct_top/clock.tcl constraints/rct_top.sdc
+
+top-eco-route: top-eco-hold
+	@mkdir -p $(TOP_ECO_ROUTE) && cp build/rct_top/1_synth.v $(TOP_ECO_ROUTE)/
+	@$(call flow_env,rct_top,$(TOP_ECO_ROUTE),) ECO_SOURCE=$(CURDIR)/$(TOP_ECO_HOLD) \
+	  $(FLOW_STAGE) $(TOP_ECO_ROUTE) unroute \
+	  $(TOP_ECO_HOLD)/stamps/gds.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/unroute.tcl flow/rct_top/setup.tcl \
+	  -- $(call openroad_at,top) $(FLOW_LIB)/unroute.tcl
+	@$(call flow_env,rct_top,$(TOP_ECO_ROUTE),) FLOW_STAGE=grt $(FLOW_STAGE) $(TOP_ECO_ROUTE) grt \
+	  $(TOP_ECO_ROUTE)/stamps/unroute.sha $(top_route_inputs) \
+	  -- $(call openroad_at,top) $(FLOW_LIB)/route.tcl
+	@$(call flow_env,rct_top,$(TOP_ECO_ROUTE),) FLOW_STAGE=drt $(FLOW_STAGE) $(TOP_ECO_ROUTE) drt \
+	  $(TOP_ECO_ROUTE)/stamps/grt.sha $(top_route_inputs) \
+	  -- $(call openroad_at,top) $(FLOW_LIB)/route.tcl
+	@ROUTE_FAULTS_TEST=db ROUTE_FAULTS_DB=$(TOP_ECO_ROUTE)/5_2_route.odb \
+	  ROUTE_FAULTS_REPORT=$(TOP_ECO_ROUTE)/reports/route_faults.rpt \
+	  $(OPENROAD) scripts/route_faults_test.tcl > $(TOP_ECO_ROUTE)/logs/route_faults.log 2>&1 \
+	  || { tail -n 5 $(TOP_ECO_ROUTE)/logs/route_faults.log; echo "top-eco-route: detailed route left faults"; exit 1; }
+	@grep '^route faults' $(TOP_ECO_ROUTE)/logs/route_faults.log
+	@$(call flow_env,rct_top,$(TOP_ECO_ROUTE),) FLOW_STAGE=final $(FLOW_STAGE) $(TOP_ECO_ROUTE) final \
+	  $(TOP_ECO_ROUTE)/stamps/drt.sha $(top_route_inputs) \
+	  -- $(call openroad_at,top) $(FLOW_LIB)/route.tcl
+	@$(call flow_env,rct_top,$(TOP_ECO_ROUTE),) $(FLOW_STAGE) $(TOP_ECO_ROUTE) gds \
+	  $(TOP_ECO_ROUTE)/stamps/final.sha $(FLOW_LIB)/gds.sh scripts/gds.py \
+	  $(call flow_views,rct_top,rct_bank rct_ingress) \
+	  -- $(FLOW_LIB)/gds.sh
+
+.PHONY: top-eco-route
 
 # ECO on the routed bank: functional setup and hold repair
 BANK_ECO := build/rct_bank_eco

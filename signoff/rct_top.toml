@@ -7,17 +7,19 @@ design  = "design.json"
 
 [files]
 synth = "build/rct_top/1_synth.v"
-odb   = "build/rct_top_eco2/6_final.odb"
-gds   = "build/rct_top_eco2/6_final.gds"
+odb   = "build/rct_top_eco3/6_final.odb"
+gds   = "build/rct_top_eco3/6_final.gds"
 
 # The ECO on the routed top (flow/rct_top/eco.tcl) takes the delay cells off
 # the lrx_ inputs, repairs hold again and adds clock buffers, repeaters and
-# sizes; its hold round (make top-eco-hold) repairs hold once more on the
-# routed ECO
+# sizes; its hold round (make top-eco-hold) takes trunk pads out where a
+# top tap's latest register comes too late and repairs hold once more on
+# the routed ECO, and its route round (make top-eco-route) routes again the
+# nets at the hold round's routing faults
 [frozen]
 start  = "build/rct_top/6_final.odb"
 keep   = ["logic", "pins", "outline"]
-reason = "delay cells off the lrx_ inputs, hold repair against the partitions' ECO views, clock-pin and signal slew repair on the routed top: buffers and sizes only"
+reason = "delay cells off the lrx_ inputs, hold repair against the partitions' ECO views, clock-pin and signal slew repair on the routed top, trunk pads out where a top tap came too late: buffers and sizes only"
 
 [[mode]]
 name = "func"

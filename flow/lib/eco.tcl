@@ -3,8 +3,11 @@
 # -----------------------------------------------------------------------------
 # Reads the routed database in one mode (eco_mode: shift, the default, or
 # func) with its own extraction, repairs what the level's eco.tcl names
-# (eco_repairs: strip, clock_far, trunk, design, setup and hold, in that order;
-# hold alone by default), and routes only what changed. design is slew, capacitance and
+# (eco_repairs: strip, clock_far, trunk, design, setup, hold and route, in
+# that order; hold alone by default), and routes only what changed. route
+# routes again the nets at the source's routing faults (tried in run R20v,
+# which met DRT-1231 again; the top's route round instead routes the hold
+# round's placement anew, flow/lib/unroute.tcl). design is slew, capacitance and
 # wire length, with eco_slew_margin_pct of margin.
 
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
@@ -347,6 +350,64 @@ foreach inst [$block getInsts] {
   destroy_wires $inst
   destroy_neighbour_wires $inst
 }
+# Routing faults that the source's detailed route left (route): the nets
+# that its DRC markers name, and the nets of the cells that they name or
+# that stand within the margin of a marker, lose their wires and are routed
+# again in this session (run R20u's hold round: after a retry on DRT-1231
+# in the same session, the router kept 256 faults through 60 iterations).
+# The markers are read from the router's own report of them
+# (flow/lib/route_faults.tcl).
+source $root/flow/lib/route_faults.tcl
+proc eco_destroy_at_markers {block markers} {
+  global dbu
+  set count 0
+  foreach marker $markers {
+    lassign $marker type sources box layer
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco: marker net $name is not in the database"
+        }
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set ::destroyed $name 1
+        }
+      } elseif {[regexp {^inst:(.*)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          error "eco: marker cell $name is not in the database"
+        }
+        destroy_wires $inst
+      }
+    }
+    lassign $box x0 y0 x1 y1
+    set mx0 [expr {round($x0 * $dbu)}]
+    set my0 [expr {round($y0 * $dbu)}]
+    set mx1 [expr {round($x1 * $dbu)}]
+    set my1 [expr {round($y1 * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set ibox [$inst getBBox]
+      if {[$ibox xMax] >= $mx0 && [$ibox xMin] <= $mx1 && [$ibox yMax] >= $my0 && [$ibox yMin] <= $my1} {
+        destroy_wires $inst 1
+        destroy_neighbour_wires $inst
+      }
+    }
+    incr count
+  }
+  return $count
+}
+if {"route" in $eco_repairs} {
+  set markers [route_marker_report $block $build/reports/source_drc.rpt]
+  if {![llength $markers]} {
+    puts "eco: route: the source's detailed route left no faults; nothing is routed again"
+  } else {
+    puts "eco: route: [eco_destroy_at_markers $block $markers] markers of the source's detailed route"
+  }
+}
 foreach name $trunk_nets {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -433,6 +494,13 @@ for {set attempt 1} {[dict size $destroyed] > 0} {incr attempt} {
   global_route -end_incremental
 }
 
+# Faults that the detailed route left stop the stage, after the database is
+# saved, unless a route round follows (ECO_ROUTE_FAULTS_LEFT=1, with their
+# count in the log): run R20u's hold round ended its route with 256 faults
+# and went on to fill and streaming as if clean
+set route_faults [route_fault_count $block]
+puts "eco: detailed route leaves $route_faults faults"
+
 # Fill, netlist and parasitics as the final stage writes them
 set fill_cells {}
 foreach vt $kit_vts {
@@ -448,3 +516,10 @@ write_verilog -remove_cells [concat $fill_cells [list $kit_tap_cell]] $build/6_f
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
+if {$route_faults > 0} {
+  if {[info exists ::env(ECO_ROUTE_FAULTS_LEFT)] && $::env(ECO_ROUTE_FAULTS_LEFT) eq "1"} {
+    puts "eco: $route_faults routing faults left to the route round"
+  } else {
+    error "eco: detailed route left $route_faults faults (database saved as 6_final)"
+  }
+}

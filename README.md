@@ -101,7 +101,7 @@ The test command is:
 
 It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
-and `signoff run --early` at every level. `.ci/run` installs what it needs and
+`signoff run --early` at every level, and the routing-fault parser check. `.ci/run` installs what it needs and
 calls it. From a clean clone of commit 2cc6756, at `THREADS=4`, it passed
 all 11 steps (1,052 s of steps).
 
@@ -120,6 +120,7 @@ cover what `signoff` does not measure:
 | `make metrics` | Hold-buffer area per level and in total; SLVT share; utilization per partition | under 10%; at most 32%; 52% bank, 55% ingress |
 | `make scan-sim` | Shift simulation through every chain at every level, flat at the top | every chain returns its pattern |
 | `make reset-x` | Four-state Icarus simulation of the top RTL: no control output unknown after reset | no X |
+| `make route-faults-check`, `route-faults-fails` | The detailed router's faults as markers in a routed database (`flow/lib/route_faults.tcl`), which the ECO stages and the top's route round count after their detailed route: the parser on the case reports (in CI), and the count on a routed database | no fault |
 
 Each has a `-fails` target that feeds it a bad input and passes only when the
 check fails. The constraints set no clock-path slew limit, so no clock-slew
@@ -131,7 +132,7 @@ Other targets:
 |---|---|
 | `make bank-route`, `ingress-route`, `top-route` | Flow of one level to GDS |
 | `make bank-views`, `ingress-views` | Partition views: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, latency |
-| `make bank-eco`, `ingress-eco`, `top-eco`, `top-eco-hold` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: hold; top: the `lrx_` delay cells out, hold again, far clock pins and slew, then a round on the routed ECO that takes a trunk pad out wherever a top tap's latest register comes after 592 ps, and repairs hold) |
+| `make bank-eco`, `ingress-eco`, `top-eco`, `top-eco-hold`, `top-eco-route` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: hold; top: the `lrx_` delay cells out, hold again, far clock pins and slew, then a round on the routed ECO that takes a trunk pad out wherever a top tap's latest register comes after 593 ps, and repairs hold; then `top-eco-route`, which routes that placement anew by the route stages) |
 | `make trunk-estimates`, `trunk-means` | Each trunk entry's latest sink in a flat run's clock report against the balance's estimate on the tree stage (`trunk-estimates` makes those estimates again by the present measure): the corrections that `flow/rct_top/clock.tcl` gives the balance (`trunk-means-fails`: a cut report must stop it) |
 | `make ir-sram` | The top's power and drop checks of `signoff` with each partition's SRAMs at the specification's figures (diagnostic) |
 | `make handoff` | Hand-off views of every level under `build/handoff` (not final) |
