@@ -416,8 +416,9 @@ foreach name $trunk_nets {
   }
 }
 puts "eco: [dict size $destroyed] nets lose their wires"
+# (the partitions keep the status that the flow gave them)
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
 }

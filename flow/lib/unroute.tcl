@@ -25,9 +25,19 @@ foreach net [$block getNets] {
     incr wires
   }
 }
+# The partitions stand fixed, as the flow placed them (the ECO's unlock at
+# its end had left them PLACED, which the final stage's checks refuse: run
+# R20w, whose final stage ran after the same command on its route)
+set blocks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+    incr blocks
+  }
+}
 set category [$block findMarkerCategory DRC]
 if {$category ne "NULL"} {
   odb::dbMarkerCategory_destroy $category
 }
-puts "unroute: $wires nets lose their wires; [llength [$block getInsts]] cells placed as in $source_build"
+puts "unroute: $wires nets lose their wires; [llength [$block getInsts]] cells placed as in $source_build, $blocks partitions fixed"
 save_stage 4_2_shift
