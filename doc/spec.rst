@@ -748,8 +748,14 @@ came up to 601.5 ps on the routed top, where their corrections had them at
 591.5 ps. The top's hold round therefore first takes a pad out above any
 such tap whose latest register comes after 593 ps on the routed extraction
 (``trunk_trim``), and repairs hold after it; on R20e that brought the taps
-to 572.5 to 583.9 ps, and that round's detailed route stopped on a pin
-without access (run R20t).
+to 572.5 to 583.9 ps and the flat core insertion to 593.5 ps at SS (run
+R20u), but that round's detailed route, retried in its session after a pin
+without access point (DRT-1231), left 256 faults. The route round
+(``make top-eco-route``) routes the hold round's placement anew by the
+flow's own route stages: on R20u's placement it routed clean (run R20w),
+with 595.5 ps of core insertion at SS, its latest sinks egress registers
+whose clock wires came about 4 ps longer, and one scan input 3.1 ps over
+the 320 ps slew limit (``runs/2026-12-27-r20u-r20w.rst``).
 
 The trunk does not keep the plan's division of the insertion delay: the
 partitions' trees publish at most 214.2 ps (bank) and 186.9 ps (ingress)

@@ -71,6 +71,10 @@ R20     ac0339c     rct_top      detailed route       +37.0      0            --
 R20e    ac0339c     rct_top      sign-off (ECO)       +61.7      0            +9.5       0         0      SIGNOFF OPEN, 29 passed, only ``ir`` open; flat insertion **601.5** ps (the west tap), skew 78.5 ps, hold +6.7 ps at FF
 R20h    ad64741     rct_top      ECO, routing         --         --           --         --        --     hold round alone on R20e: stopped in its detailed route so that R20t would finish sooner
 R20t    2cc6756     rct_top      ECO, routing         --         --           --         --        --     trunk trim (5 pads out, taps 594.2-601.5 to 572.5-583.9 ps) and hold: detailed route stopped on DRT-1231 at ``u_egress.entry[1732]/D``, no new cell near it
+R15x    f2fbbef     rct_bank     views (ECO)          --         --           --         --        --     the bank's tree stage to its views again by ``make``: every database, DEF, netlist and view equal to R15's and R15e's byte for byte (GDS and SPEF apart from their dates) (record R20u)
+R20u    f2fbbef     rct_top      ECO, routing         --         --           --         --        --     trim and hold again, past DRT-1231 by a second route in the session: 256 routing faults left (router); flat insertion **593.5** ps at SS, skew 71.0 ps (record R20u)
+R20v    f2fbbef*    rct_top      ECO, routing         --         --           --         --        --     route round on R20u's faults (2,547 nets): DRT-1231 on two untouched SE pins, stopped in its retry at 1,137 faults
+R20w    a3bb5d0*    rct_top      sign-off (ECO)       +59.7      0            +9.5       0         0      R20u's placement routed anew: SIGNOFF FAIL, 28 passed, electrical 1 pin 0.3231 ns against 0.32 ns; flat insertion **595.5** ps, skew 67.4 ps
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -118,7 +122,14 @@ R19's placement and the same partition copies, at 8 threads, and so did
 its ECO R20e (whose stage ended with a Tcl error after its last command,
 the script having been edited in that checkout during the run) and the
 rounds R20h and R20t, side by side at 8 threads each; F1 is ``make flat``
-on R19h's sign-off inputs (``runs/2026-12-26-r20.rst``). C5 and T4 ran in sessions of
+on R19h's sign-off inputs (``runs/2026-12-26-r20.rst``). R20u, R20v
+and R20w ran by the stage commands of ``make top-eco-hold`` and ``make
+top-eco-route`` at 8 threads in a checkout of their own on R20e (R20v with
+the route repair of ``flow/lib/eco.tcl`` before a3bb5d0 moved its parser
+to ``flow/lib/route_faults.tcl``; R20w's final stage ran after the
+partitions of its route were set LOCKED again, as 3ee3e77's
+``flow/lib/unroute.tcl`` does). R15x ran by ``make bank-views`` in a clean
+checkout of f2fbbef (``runs/2026-12-27-r20u-r20w.rst``). C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.

@@ -46,12 +46,18 @@ both corners (hold +6.7 ps at FF), the core skew limit (78.5 ps at SS,
 61.4 ps at FF) and the station-register limit (18.0 ps at worst), and
 misses core insertion by 6.5 ps: 601.5 ps at SS, on two of the top's own
 small taps. The top's hold round now first takes a trunk pad out above any
-such tap (`trunk_trim`); its run on R20e (R20t) brought those taps to
-572.5 to 583.9 ps, but its detailed route stopped on DRT-1231 at an egress
-flip-flop. The plan's split of the insertion delay between trunk and
-partition trees is not the design's: the trunk reaches the partitions'
-ports at about 350 to 380 ps and the top's small taps at up to 546.7 ps,
-against 250 ps.
+such tap (`trunk_trim`). Its run on R20e, R20u, meets core insertion flat
+(593.5 ps at SS, skew 71.0 ps), but its detailed route, retried in the
+same session after DRT-1231, left 256 routing faults
+(`runs/2026-12-27-r20u-r20w.rst`). The new route round routes that
+placement anew by the flow's route stages (R20w): routed clean, it gives
+SIGNOFF FAIL (28 checks passed, `ir` open under its row), its one failed check `electrical`: one scan input at 0.3231 ns of slew at SS against 0.32 ns,
+and 595.5 ps of core insertion flat, 0.5 ps over the limit, on egress
+registers whose clock wires the new route made longer. R20e therefore stays
+the top of record. The plan's split of the insertion delay between trunk
+and partition trees is not the design's: the trunk reaches the
+partitions' ports at about 350 to 380 ps and the top's small taps at up to
+546.7 ps, against 250 ps.
 
 ## Targets and results
 
@@ -84,7 +90,7 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Four-state reset simulation | no X | pass | `make reset-x` |
 | Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.7 ps at SS, +6.7 ps at FF | `make flat` on R20e, R15e, R16e |
 | Flat `clk_core` skew, every core sink | 100 ps | 78.5 ps at SS, 61.4 ps at FF (R19h read correctly: 111.7 ps at SS) | `make flat` on R20e, R15e, R16e |
-| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | **601.5** / 588.9 ps at SS, 371.9 / 341.5 ps at FF (R19h read correctly: 649.9 ps at SS) | `make flat` on R20e, R15e, R16e |
+| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | **601.5** / 588.9 ps at SS, 371.9 / 341.5 ps at FF (R19h read correctly: 649.9 ps at SS); with the trunk trim 593.5 ps (R20u, routing faults left) and **595.5** ps (R20w) at SS | `make flat` on R20e, R20u, R20w, R15e, R16e |
 | SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS; `rct_top` R20e: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R20e |
 | `clk_csr` against the core mean | within 50 ps | mean 586.0 against 561.8 ps at SS, 339.1 against 344.0 ps at FF (late arrivals, flat) | `make flat` on R20e |
 | Power, workload | -- | 283.6 mW at TT (banks 64.67 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R19h; `make ir-sram` on R14h |
@@ -102,8 +108,8 @@ The test command is:
 It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
 `signoff run --early` at every level, and the routing-fault parser check. `.ci/run` installs what it needs and
-calls it. From a clean clone of commit 2cc6756, at `THREADS=4`, it passed
-all 11 steps (1,052 s of steps).
+calls it. From a clean clone of commit a3bb5d0, at `THREADS=4`, it passed
+all 12 steps (1,051 s of steps).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
@@ -168,18 +174,22 @@ earlier runs at the counts that the run table gives.
   specification's figures the top drops 1.35% and 1.53% (`make ir-sram`,
   specification section 11.3). The row stays pending until the limits and
   the register files' power count the SRAMs once.
-- Core insertion 601.5 ps at SS against 595 ps (R20e; R19h read with the
-  corrected flat script 649.9 ps). The latest sinks hang on two of the
-  top's own small taps (`west` and `at_trunk_east_net_0`), whose routed
-  arrivals came 10 ps over the balance's corrected estimates; the
-  partitions' latest sinks lie at 582.1 to 593.5 ps. The hold round's trunk
-  trim brought those taps to 572.5 to 583.9 ps on R20e (R20t), but its
-  detailed route stopped on DRT-1231 at `u_egress.entry[1732]/D` with no
-  new cell near it, so no routed top with the trim exists yet. `make
-  top-eco-hold` runs that trim; from a clean build it would meet the same
-  stop unless the router's behaviour there changes. Three attempts on the
-  balance are recorded (R17 midway means, R19 corrected means, R20 latest
-  sinks); the fourth step is the trim on a routed top.
+- Core insertion 601.5 ps at SS against 595 ps (R20e, the top of record;
+  R19h read with the corrected flat script 649.9 ps). The latest sinks of
+  R20e hang on two of the top's own small taps (`west` and
+  `at_trunk_east_net_0`), whose routed arrivals came 10 ps over the
+  balance's corrected estimates. The hold round's trunk trim takes a pad
+  out above them: on R20e (R20u) it brought those taps to 572.5 to 583.9 ps
+  and the flat insertion to 593.5 ps, with the partitions' latest sinks at
+  582.0 to 593.5 ps, but R20u's detailed route left 256 faults. Routed
+  anew (R20w), the egress's latest registers came to 595.5 ps, 0.5 ps
+  over. Attempts on the balance: R17 (midway means), R19 (corrected
+  means), R20 (latest sinks); on its routing: R20u, R20v, R20w
+  (`runs/2026-12-27-r20u-r20w.rst`).
+- R20w, the flow's present top (`make top-eco-route`): one scan input,
+  `u_egress.entry[4714]/SI`, at 0.3231 ns of slew at SS in `func` and
+  `shift` against 0.32 ns, after the new route; it stands in
+  `signoff/pending`. R20w's sign-off run, made before that row, reported SIGNOFF FAIL: 28 passed, `electrical` failed, `ir` open; setup +59.7 ps at SS, hold +30.6 ps at SS and +9.5 ps at FF, DRC 0, LVS pass.
 - The plan's split of the 595 ps between the trunk (250 ps, taps within 30
   ps) and the partitions' trees (300 ps) is not the design's: the
   partitions' trees publish at most 214.2 ps, the trunk with its pads
@@ -222,11 +232,14 @@ earlier runs at the counts that the run table gives.
   top exponent (section 3.3, bank 29 of 30). The partitions' sign-off runs
   of this session used the bench before the carry case.
 - Design review rows B5 and B6 (counter-only and link-reset corner cases).
-- The ingress's ECO stopped twice on DRT-1231 at a flip-flop with no new
-  cell within 2 um of it; the cause is not found. The ECO now reads the
-  pin from the router's log and moves the new cells near it, and new ECO
-  cells keep a free site on each side; the ingress's ECO repairs hold only,
-  since R16 met sign-off's slew limits without it.
+- DRT-1231 (a pin without access point) in the ECO's detailed route, on
+  pins with no new cell near them: twice in the ingress's ECO, once in the
+  top's hold round (R20t, R20u: `u_egress.entry[1732]/D`) and twice in a
+  route round on R20u's faults (R20v: two `SE` pins). The cause is not
+  found. A retry in the same session after it left 256 faults (R20u);
+  the top's route round therefore routes the whole placement anew, which
+  routed clean (R20w). The ECO stages now count the router's faults and
+  stop on any (`flow/lib/route_faults.tcl`).
 - `make` from a clean checkout: every level was built by `make` in a clean
   clone (R15, R16 and R17 with its ECO R17e, at the pinned thread counts).
   R19 and R20 ran the top's stages by the stage commands of `make
@@ -236,5 +249,10 @@ earlier runs at the counts that the run table gives.
   `make` would run the partitions' stages again. Run again at the pinned
   counts with the flow of ac0339c, both partitions' tree stages wrote R15's
   and R16's databases byte for byte (`runs/2026-12-26-r20.rst`, section
-  3); their later stages were not run again. `FLOW_DRY_RUN=1 make TARGET`
+  3). Run on by `make bank-views` at f2fbbef (R15x), the bank's later
+  stages, its ECO and its views came out as R15's and R15e's byte for byte,
+  the GDS and SPEF files apart from their dates; the ingress's shift and
+  global-route stages did too, and its detailed route was not run again
+  (`runs/2026-12-27-r20u-r20w.rst`, section 4). The top's rounds R20u and
+  R20w ran by stage commands on copies, as R19 and R20 did. `FLOW_DRY_RUN=1 make TARGET`
   names the stages that a run would redo.
