@@ -6,7 +6,7 @@ R20u, R20v and R20w ran by the stage commands of ``make top-eco-hold`` and
 ``make top-eco-route`` at 8 threads, in a checkout of their own, on R20e
 and the same copies of the partitions' builds as R19 and R20
 (``runs/2026-12-26-r20.rst``). The flat runs are ``make flat`` with the
-script of 2684104, which this session left unchanged. Excerpts:
+script of 2684104 (unchanged in the commits of this record). Excerpts:
 ``runs/excerpts/2026-12-27-r20u-r20w.txt``.
 
 1. R20u: the hold round with the trunk trim, past DRT-1231
@@ -19,8 +19,8 @@ its cell's nets and its neighbours' signal nets routed again, in the same
 session, as the sign-off command's closing notes advise for DRT-1231 on
 untouched nets (ECO section of ``signoff help closing``).
 
-R20u ran that round again. Up to the route it repeated R20t line for
-line: the same five pads out (taps 594.2 to 601.5 ps brought to 572.5 to
+R20u ran that round again. Up to the route its log gave R20t's figures:
+the same five pads out (taps 594.2 to 601.5 ps brought to 572.5 to
 583.9 ps on the routed extraction), 39 cells added, 1,181 nets without
 wire, DRT-1231 at the same pin in the second iteration of the route. The
 second route in the same session reached 256 faults in its fourth
@@ -32,8 +32,9 @@ went on to fill and streaming: the ECO now counts the router's markers
 after its route (``flow/lib/route_faults.tcl``) and stops with the
 database saved unless a route round follows.
 
-``make flat`` on R20u's sign-off parasitics (``func``; the run was stopped
-after those two sessions):
+``make flat`` on the parasitics of a sign-off run of R20u (that run was
+stopped once they were written, and the flat run after its two ``func``
+sessions):
 
 ==================================  ==============  ==============
 Figure                              SS              FF
