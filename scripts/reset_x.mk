@@ -37,24 +37,45 @@ reset-x: $(RESET_X_CELLS)
 	$(call reset_x_run,$(RESET_X_BUILD)/rtl,$(RESET_X_RTL))
 
 # -----------------------------------------------------------------------------
-# A copy of the RTL without the reset of the completion count must fail
+# Broken copies of the RTL must fail
 # -----------------------------------------------------------------------------
 
-RESET_X_BROKEN := $(RESET_X_BUILD)/fails/rtl
+.PHONY: reset-x-fails-cpl reset-x-fails-ready reset-x-broken
 
-reset-x-fails: $(RESET_X_CELLS)
-	rm -rf $(RESET_X_BUILD)/fails && mkdir -p $(RESET_X_BROKEN)
-	cp $(RESET_X_RTL) $(RESET_X_BROKEN)/
-	sed -i "/^ *cplq_count *<= *'0;/d" $(RESET_X_BROKEN)/rct_egress.sv
-	@[ "$$(diff rtl/rct_egress.sv $(RESET_X_BROKEN)/rct_egress.sv | grep -c '^<')" = 1 ] \
-	  || { echo "reset-x-fails: the reset of cplq_count was not removed"; exit 1; }
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x-broken; then \
-	  echo "reset-x-fails: FAIL (the missing reset was not caught)"; exit 1; \
+RESET_X_FAILS := $(RESET_X_BUILD)/fails
+
+reset-x-fails: reset-x-fails-cpl reset-x-fails-ready
+
+# $(1) case, $(2) line that its run must print, $(3) what the line shows
+define reset_x_expect_fail
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x-broken RESET_X_CASE=$(1); then \
+	  echo "reset-x-fails: FAIL ($(1): the broken copy passed)"; exit 1; \
 	fi; \
-	grep -q 'cpl_valid is unknown' $(RESET_X_BUILD)/fails/run/run.log \
-	  || { echo "reset-x-fails: FAIL (no unknown cpl_valid reported)"; exit 1; }; \
-	echo "reset-x-fails: PASS (the missing reset gives an unknown cpl_valid)"
+	grep -q '$(2)' $(RESET_X_FAILS)/$(1)/run/run.log \
+	  || { echo "reset-x-fails: FAIL ($(1): no '$(2)' reported)"; exit 1; }; \
+	echo "reset-x-fails: PASS ($(1): $(3))"
+endef
 
-.PHONY: reset-x-broken
+# Completion count without its reset
+reset-x-fails-cpl: $(RESET_X_CELLS)
+	rm -rf $(RESET_X_FAILS)/cpl && mkdir -p $(RESET_X_FAILS)/cpl/rtl
+	cp $(RESET_X_RTL) $(RESET_X_FAILS)/cpl/rtl/
+	sed -i "/^ *cplq_count *<= *'0;/d" $(RESET_X_FAILS)/cpl/rtl/rct_egress.sv
+	@[ "$$(diff rtl/rct_egress.sv $(RESET_X_FAILS)/cpl/rtl/rct_egress.sv | grep -c '^<')" = 1 ] \
+	  || { echo "reset-x-fails: the reset of cplq_count was not removed"; exit 1; }
+	$(call reset_x_expect_fail,cpl,cpl_valid is unknown,the missing reset gives an unknown cpl_valid)
+
+# lrx_ready flop cleared on clk_link only
+reset-x-fails-ready: $(RESET_X_CELLS)
+	rm -rf $(RESET_X_FAILS)/ready && mkdir -p $(RESET_X_FAILS)/ready/rtl
+	cp $(RESET_X_RTL) $(RESET_X_FAILS)/ready/rtl/
+	perl -0 -i -pe 's/(always_ff \@\(posedge clk_link) or negedge link_side_rst_n(\) begin\n *if \(!link_side_rst_n\) begin\n *lrx_ready <= 1.b0;)/$$1$$2/' \
+	  $(RESET_X_FAILS)/ready/rtl/rct_ebuf.sv
+	@[ "$$(diff rtl/rct_ebuf.sv $(RESET_X_FAILS)/ready/rtl/rct_ebuf.sv | grep -c '^>  *always_ff @(posedge clk_link) begin$$')" = 1 ] \
+	  && [ "$$(diff rtl/rct_ebuf.sv $(RESET_X_FAILS)/ready/rtl/rct_ebuf.sv | grep -c '^[<>]')" = 2 ] \
+	  || { echo "reset-x-fails: the asynchronous clear of lrx_ready was not removed"; exit 1; }
+	$(call reset_x_expect_fail,ready,lrx_ready is x while the link side is in its power-on reset,the clear on clk_link leaves lrx_ready unknown in the power-on reset)
+
 reset-x-broken:
-	$(call reset_x_run,$(RESET_X_BUILD)/fails/run,$(addprefix $(RESET_X_BROKEN)/,$(notdir $(RESET_X_RTL))))
+	@[ -n "$(RESET_X_CASE)" ] || { echo "reset-x-broken: RESET_X_CASE is not set"; exit 1; }
+	$(call reset_x_run,$(RESET_X_FAILS)/$(RESET_X_CASE)/run,$(addprefix $(RESET_X_FAILS)/$(RESET_X_CASE)/rtl/,$(notdir $(RESET_X_RTL))))

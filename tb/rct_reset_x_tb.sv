@@ -12,6 +12,7 @@ module rct_reset_x_tb;
   localparam int LINK_RESET    = 8;
   localparam int CHECK_CYCLES  = 800;
   localparam int DRIVE_PS      = 100;
+  localparam int RELEASE_EDGES = 2;
 
   localparam logic [23:0] CHUNK   = 24'h5A1C37;
   localparam logic [3:0]  CONTEXT = 4'd5;
@@ -22,8 +23,8 @@ module rct_reset_x_tb;
 
   logic         clk_core = 1'b0;
   logic         clk_link = 1'b0;
-  logic         rst_core_n = 1'b0;
-  logic         rst_link_n = 1'b0;
+  logic         rst_core_n;
+  logic         rst_link_n;
   logic [15:0]  scan_out;
 
   logic         lrx_valid = 1'b0;
@@ -183,6 +184,49 @@ module rct_reset_x_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // lrx_ready in the power-on reset
+  // ---------------------------------------------------------------------------
+
+  // The link side is in reset from the assertion until the second clk_link
+  // edge after both resets are high, and lrx_ready must be low throughout
+  // (Kaitaia-RCT Ports, Registers and Behaviour, section 7, and Kaitaia-RCT
+  // Specification, sections 6.1 and 6.3). A clear that waits for clk_link
+  // leaves it unknown until the first link edge.
+  bit power_on_link = 1'b0;
+  int power_on_edges = 0;
+  int release_edges = 0;
+
+  task automatic expect_ready_low();
+    if (lrx_ready !== 1'b0) begin
+      errors++;
+      if (errors <= 20) begin
+        $display("ERROR %0t ps: lrx_ready is %b while the link side is in its power-on reset",
+                 $time, lrx_ready);
+      end
+    end
+  endtask
+
+  initial begin
+    wait (rst_link_n === 1'b0 && rst_core_n === 1'b0);
+    #1;
+    expect_ready_low();
+    power_on_link = 1'b1;
+  end
+
+  always @(lrx_ready) begin
+    if (power_on_link) expect_ready_low();
+  end
+
+  always @(posedge clk_link) begin
+    if (power_on_link) begin
+      expect_ready_low();
+      power_on_edges++;
+      if (rst_link_n === 1'b1 && rst_core_n === 1'b1) release_edges++;
+      if (release_edges == RELEASE_EDGES) power_on_link = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Register access
   // ---------------------------------------------------------------------------
 
@@ -255,8 +299,13 @@ module rct_reset_x_tb;
   logic [31:0] status;
 
   initial begin
-    // Both resets from time 0 at their minimum lengths, with every register
-    // starting unknown
+    // Both resets at their minimum lengths, with every register starting
+    // unknown. The resets start unknown and fall before the first clock edge,
+    // because a reset that starts at 0 gives no falling edge and every
+    // asynchronous clear would wait for its first clock edge.
+    #DRIVE_PS;
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
     fork
       begin
         repeat (LINK_RESET) @(posedge clk_link);
@@ -291,6 +340,13 @@ module rct_reset_x_tb;
       errors++;
       $display("ERROR: %0d egress beats and %0d completions, expected 8 and 1", beats, completions);
     end
+    if (power_on_link || release_edges != RELEASE_EDGES) begin
+      errors++;
+      $display("ERROR: the power-on link reset check ended after %0d of %0d edges past the release",
+               release_edges, RELEASE_EDGES);
+    end
+    $display("RESET_X lrx_ready checked at %0d clk_link edges of the power-on link reset, %0d after the release",
+             power_on_edges, release_edges);
     $display("RESET_X %0d core cycles checked, %0d egress beats, %0d completions, %0d errors",
              checked, beats, completions, errors);
     $display("RESET_X %s", errors == 0 ? "PASS" : "FAIL");
