@@ -125,7 +125,7 @@ cover what `signoff` does not measure:
 | `make flat` | Flat timing of the assembled design, SS and FF, `func` and `shift`, with each level's netlist and parasitics (every loaded net through a partition port must carry wire); flat `clk_core` skew over every sink with register-file clock pins; insertion delay of `clk_core` and `clk_csr`; the plan's trunk share: latest trunk tap, tap spread, partition window, station registers of neighbouring partitions | no violation; 100 ps; 595 ps and 714 ps; 250, 30, 70 and 30 ps |
 | `make metrics` | Hold-buffer area per level and in total; SLVT share; utilization per partition | under 10%; at most 32%; 52% bank, 55% ingress |
 | `make scan-sim` | Shift simulation through every chain at every level, flat at the top | every chain returns its pattern |
-| `make reset-x` | Four-state Icarus simulation of the top RTL: no control output unknown after reset | no X |
+| `make reset-x` | Four-state Icarus simulation of the top RTL: no control output unknown after reset, and `lrx_ready` low from the power-on reset's assertion through the second `clk_link` edge after its release | no X |
 | `make route-faults-check`, `route-faults-fails` | The detailed router's faults as markers in a routed database (`flow/lib/route_faults.tcl`), which the ECO stages and the top's route round count after their detailed route: the parser on the case reports (in CI), and the count on a routed database | no fault |
 
 Each has a `-fails` target that feeds it a bad input and passes only when the
@@ -221,10 +221,13 @@ earlier runs at the counts that the run table gives.
   R14e, but the stitch does not start near the port.
 - The chain lengths are unbalanced (the ingress link chain holds 4,957 flops
   and the top's own 6,018, against 787 to 789 in a bank).
-- Bench weakness: the link reset check leaves out the first link edge after
-  the power-on reset, where two-state simulation keeps a flop's random start
-  value behind a synchronizer stage that starts at 0; the asynchronous clear
-  at power-on is therefore not checked there (`tb/test_plan.rst`, section 5).
+- The two-state bench's link reset check still leaves out the first link
+  edge after the power-on reset. The four-state run (`make reset-x`) now
+  checks `lrx_ready` there, with resets that start unknown and fall before
+  the first clock edge, and `make reset-x-fails` shows that check failing on
+  a copy whose `lrx_ready` flop clears on `clk_link` only
+  (`tb/test_plan.rst`, section 2.3). `make reset-x` runs in `make signoff`,
+  not in CI.
 - Mutant survivors: every survivor at the top (2, 13, 105, 109), in the
   ingress and in the bank (28, 97, 99, 102, 103) has a written reason in
   `tb/test_plan.rst` (section 6). The top's 93 is now caught by the drain
