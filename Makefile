@@ -102,7 +102,7 @@ signoff-rct_bank_eco: bank-eco
 signoff-rct_ingress_eco: ingress-eco
 	signoff run signoff/rct_ingress_eco.toml
 
-signoff-rct_top: top-eco-route
+signoff-rct_top: top-eco-final
 	signoff run signoff/rct_top.toml
 
 # The top's drop with each partition's SRAMs at the specification's power
@@ -144,7 +144,7 @@ signoff:
 
 HANDOFF := build/handoff
 
-handoff: bank-views ingress-views top-eco-route
+handoff: bank-views ingress-views top-eco-final
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for level in rct_bank rct_ingress; do \
 	  mkdir -p $(HANDOFF)/$$level; \
@@ -154,8 +154,8 @@ handoff: bank-views ingress-views top-eco-route
 	     build/$$level/views/$${level}_ff.lib constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	mkdir -p $(HANDOFF)/rct_top
-	cp build/rct_top_eco3/6_final.gds build/rct_top_eco3/6_final.v build/rct_top_eco3/6_final.spef \
-	   build/rct_top_eco3/6_final.def constraints/rct_top.sdc $(HANDOFF)/rct_top/
+	cp build/rct_top_eco4/6_final.gds build/rct_top_eco4/6_final.v build/rct_top_eco4/6_final.spef \
+	   build/rct_top_eco4/6_final.def constraints/rct_top.sdc $(HANDOFF)/rct_top/
 	ls -l $(HANDOFF)/*
 
 .PHONY: handoff

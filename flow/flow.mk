@@ -278,8 +278,8 @@ top-eco-hold: top-eco
 # placement loses every wire but the supplies' (flow/lib/unroute.tcl) and
 # the flow's own route stages route it anew (global route, detailed route
 # with pin access for every cell, fill, netlist and parasitics); the round
-# stops if the detailed route leaves any fault. This is the top's layout of
-# record (run R20w on R20u's placement).
+# stops if the detailed route leaves any fault (run R20w on R20u's
+# placement). The trim round below reads its extraction.
 TOP_ECO_ROUTE := build/rct_top_eco3
 top_route_inputs = $(FLOW_LIB)/common.tcl $(FLOW_LIB)/route.tcl $(FLOW_LIB)/check.tcl \
   flow/rct_top/setup.tcl flow/rct_top/clock.tcl constraints/rct_top.sdc
@@ -310,6 +310,33 @@ top-eco-route: top-eco-hold
 	  -- $(FLOW_LIB)/gds.sh
 
 .PHONY: top-eco-route
+
+# Trim round on the route round, in a folder of its own: a route anew gives
+# the clock trees wires that the hold round's trim never read (run R20w: the
+# egress tap east_gates_1 came 595.5 ps late at SS on its own extraction,
+# where R20u's trim had read R20e's wires). This round reads the routed
+# extraction that sign-off reads, trims the pads of the taps that still end
+# too late, repairs slew (R20w: u_egress.entry[4714]/SI at 323.1 ps against
+# 320 ps) and hold, and routes only what changed; its detailed route must
+# end without faults. This is the top's layout of record.
+TOP_ECO_FINAL := build/rct_top_eco4
+TOP_ECO_FINAL_REPAIRS := trunk design hold
+
+top-eco-final: top-eco-route
+	@mkdir -p $(TOP_ECO_FINAL) && cp build/rct_top/1_synth.v $(TOP_ECO_FINAL)/
+	@$(call flow_env,rct_top,$(TOP_ECO_FINAL),ECO_REPAIRS=$(TOP_ECO_FINAL_REPAIRS)) ECO_SOURCE=$(CURDIR)/$(TOP_ECO_ROUTE) \
+	  ECO_REPAIRS="$(TOP_ECO_FINAL_REPAIRS)" \
+	  $(FLOW_STAGE) $(TOP_ECO_FINAL) eco \
+	  $(TOP_ECO_ROUTE)/stamps/gds.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco.tcl \
+	  $(FLOW_LIB)/clocktree.tcl $(FLOW_LIB)/trunk.tcl $(FLOW_LIB)/route_faults.tcl flow/rct_top/clock.tcl \
+	  flow/rct_top/setup.tcl flow/rct_top/eco.tcl constraints/rct_top.sdc \
+	  -- $(call openroad_at,top) $(FLOW_LIB)/eco.tcl
+	@$(call flow_env,rct_top,$(TOP_ECO_FINAL),ECO_REPAIRS=$(TOP_ECO_FINAL_REPAIRS)) $(FLOW_STAGE) $(TOP_ECO_FINAL) gds \
+	  $(TOP_ECO_FINAL)/stamps/eco.sha $(FLOW_LIB)/gds.sh scripts/gds.py \
+	  $(call flow_views,rct_top,rct_bank rct_ingress) \
+	  -- $(FLOW_LIB)/gds.sh
+
+.PHONY: top-eco-final
 
 # ECO on the routed bank: functional setup and hold repair
 BANK_ECO := build/rct_bank_eco

@@ -7,15 +7,17 @@ design  = "design.json"
 
 [files]
 synth = "build/rct_top/1_synth.v"
-odb   = "build/rct_top_eco3/6_final.odb"
-gds   = "build/rct_top_eco3/6_final.gds"
+odb   = "build/rct_top_eco4/6_final.odb"
+gds   = "build/rct_top_eco4/6_final.gds"
 
 # The ECO on the routed top (flow/rct_top/eco.tcl) takes the delay cells off
 # the lrx_ inputs, repairs hold again and adds clock buffers, repeaters and
 # sizes; its hold round (make top-eco-hold) takes trunk pads out where a
 # top tap's latest register comes too late and repairs hold once more on
-# the routed ECO, and its route round (make top-eco-route) routes again the
-# nets at the hold round's routing faults
+# the routed ECO, its route round (make top-eco-route) routes the hold
+# round's placement anew, and its trim round (make top-eco-final) trims the
+# late taps again, repairs slew and hold on that route's own extraction and
+# routes what changed
 [frozen]
 start  = "build/rct_top/6_final.odb"
 keep   = ["logic", "pins", "outline"]
