@@ -318,20 +318,24 @@ top-eco-route: top-eco-hold
 # extraction that sign-off reads, trims the pads of the taps that still end
 # too late, repairs slew (R20w: u_egress.entry[4714]/SI at 323.1 ps against
 # 320 ps) and hold, and routes only what changed; its detailed route must
-# end without faults. This is the top's layout of record.
+# end without faults. Its hold repair keeps 40 ps of setup slack where it
+# puts buffers: without it (run R21) a hold buffer on eg_tready's path left
+# sign-off's setup at -18.5 ps at SS. This is the top's layout of record.
 TOP_ECO_FINAL := build/rct_top_eco4
 TOP_ECO_FINAL_REPAIRS := trunk design hold
+TOP_ECO_FINAL_SETUP_MARGIN := 40
 
 top-eco-final: top-eco-route
 	@mkdir -p $(TOP_ECO_FINAL) && cp build/rct_top/1_synth.v $(TOP_ECO_FINAL)/
-	@$(call flow_env,rct_top,$(TOP_ECO_FINAL),ECO_REPAIRS=$(TOP_ECO_FINAL_REPAIRS)) ECO_SOURCE=$(CURDIR)/$(TOP_ECO_ROUTE) \
-	  ECO_REPAIRS="$(TOP_ECO_FINAL_REPAIRS)" \
+	@$(call flow_env,rct_top,$(TOP_ECO_FINAL),ECO_REPAIRS=$(TOP_ECO_FINAL_REPAIRS) ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN)) \
+	  ECO_SOURCE=$(CURDIR)/$(TOP_ECO_ROUTE) \
+	  ECO_REPAIRS="$(TOP_ECO_FINAL_REPAIRS)" ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN) \
 	  $(FLOW_STAGE) $(TOP_ECO_FINAL) eco \
 	  $(TOP_ECO_ROUTE)/stamps/gds.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco.tcl \
 	  $(FLOW_LIB)/clocktree.tcl $(FLOW_LIB)/trunk.tcl $(FLOW_LIB)/route_faults.tcl flow/rct_top/clock.tcl \
 	  flow/rct_top/setup.tcl flow/rct_top/eco.tcl constraints/rct_top.sdc \
 	  -- $(call openroad_at,top) $(FLOW_LIB)/eco.tcl
-	@$(call flow_env,rct_top,$(TOP_ECO_FINAL),ECO_REPAIRS=$(TOP_ECO_FINAL_REPAIRS)) $(FLOW_STAGE) $(TOP_ECO_FINAL) gds \
+	@$(call flow_env,rct_top,$(TOP_ECO_FINAL),ECO_REPAIRS=$(TOP_ECO_FINAL_REPAIRS) ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN)) $(FLOW_STAGE) $(TOP_ECO_FINAL) gds \
 	  $(TOP_ECO_FINAL)/stamps/eco.sha $(FLOW_LIB)/gds.sh scripts/gds.py \
 	  $(call flow_views,rct_top,rct_bank rct_ingress) \
 	  -- $(FLOW_LIB)/gds.sh

@@ -234,7 +234,16 @@ if {"hold" in $eco_repairs} {
       puts "eco: hold repair derates $name early by $derate"
     }
   }
-  if {[set message [repair_hold -hold_margin $eco_hold_margin_ps -max_utilization 90]] ne ""} {
+  # A round may keep setup slack on the paths that take hold buffers
+  # (ECO_HOLD_SETUP_MARGIN, ps): the new cells' nets have no parasitics in
+  # this session, and run R21's buffer on eg_tready's path into the head
+  # clock gate left sign-off's setup at -18.5 ps at SS
+  set hold_options [list -hold_margin $eco_hold_margin_ps -max_utilization 90]
+  if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::env(ECO_HOLD_SETUP_MARGIN) ne ""} {
+    lappend hold_options -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+    puts "eco: hold repair keeps $::env(ECO_HOLD_SETUP_MARGIN) ps of setup slack"
+  }
+  if {[set message [repair_hold {*}$hold_options]] ne ""} {
     error "eco: hold repair failed: $message"
   }
 }
