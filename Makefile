@@ -154,8 +154,8 @@ handoff: bank-views ingress-views top-eco-final
 	     build/$$level/views/$${level}_ff.lib constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	mkdir -p $(HANDOFF)/rct_top
-	cp build/rct_top_eco4/6_final.gds build/rct_top_eco4/6_final.v build/rct_top_eco4/6_final.spef \
-	   build/rct_top_eco4/6_final.def constraints/rct_top.sdc $(HANDOFF)/rct_top/
+	cp build/rct_top_final/6_final.gds build/rct_top_final/6_final.v build/rct_top_final/6_final.spef \
+	   build/rct_top_final/6_final.def constraints/rct_top.sdc $(HANDOFF)/rct_top/
 	ls -l $(HANDOFF)/*
 
 .PHONY: handoff

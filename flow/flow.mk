@@ -207,7 +207,14 @@ route-faults-fails:
 	@grep -q '^route faults: 1 ' build/route_faults/damaged.log \
 	  || { tail -n 20 build/route_faults/damaged.log; echo "route-faults-fails: the damaged database failed for another reason"; exit 1; }
 	@grep '^route faults' build/route_faults/damaged.log
-	@echo "route-faults-fails: PASS (one added fault was counted)"
+	@if ROUTE_FAULTS_TEST=db ROUTE_FAULTS_DB=$(ROUTE_FAULTS_DB) ROUTE_FAULTS_DAMAGE=tests/cases/route_open_damage.tcl \
+	  ROUTE_FAULTS_REPORT=build/route_faults/open.rpt \
+	  $(OPENROAD) scripts/route_faults_test.tcl > build/route_faults/open.log 2>&1; then \
+	  echo "route-faults-fails: the database with an open net passed"; exit 1; fi
+	@grep -q '^route open nets: 1 ' build/route_faults/open.log \
+	  || { tail -n 20 build/route_faults/open.log; echo "route-faults-fails: the open net failed for another reason"; exit 1; }
+	@grep '^route open nets' build/route_faults/open.log
+	@echo "route-faults-fails: PASS (one added fault and one net without wire were counted)"
 
 .PHONY: route-faults-check route-faults-fails
 
@@ -316,24 +323,44 @@ top-eco-route: top-eco-hold
 # egress tap east_gates_1 came 595.5 ps late at SS on its own extraction,
 # where R20u's trim had read R20e's wires). This round reads the routed
 # extraction that sign-off reads, trims the pads of the taps that still end
-# too late, repairs slew (R20w: u_egress.entry[4714]/SI at 323.1 ps against
-# 320 ps) and hold, and routes only what changed; its detailed route must
-# end without faults. Its hold repair keeps 40 ps of setup slack where it
-# puts buffers: without it (run R21) a hold buffer on eg_tready's path left
-# sign-off's setup at -18.5 ps at SS. This is the top's layout of record.
-TOP_ECO_FINAL := build/rct_top_eco4
-TOP_ECO_FINAL_REPAIRS := trunk design hold
-TOP_ECO_FINAL_SETUP_MARGIN := 40
+# too late and routes the nets past them. It repairs nothing else: the port
+# budgets follow the register nearest the mean arrival, chosen when the
+# constraints are read, and in run R21 that register hung under the trimmed
+# tap, so the budgets of that session's hold repair came 22 ps early at SS
+# and 94 hold buffers went in, one of which cost sign-off 18.5 ps of setup.
+TOP_ECO_TRIM := build/rct_top_trim
 
-top-eco-final: top-eco-route
-	@mkdir -p $(TOP_ECO_FINAL) && cp build/rct_top/1_synth.v $(TOP_ECO_FINAL)/
-	@$(call flow_env,rct_top,$(TOP_ECO_FINAL),ECO_REPAIRS=$(TOP_ECO_FINAL_REPAIRS) ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN)) \
-	  ECO_SOURCE=$(CURDIR)/$(TOP_ECO_ROUTE) \
-	  ECO_REPAIRS="$(TOP_ECO_FINAL_REPAIRS)" ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN) \
-	  $(FLOW_STAGE) $(TOP_ECO_FINAL) eco \
+top-eco-trim: top-eco-route
+	@mkdir -p $(TOP_ECO_TRIM) && cp build/rct_top/1_synth.v $(TOP_ECO_TRIM)/
+	@$(call flow_env,rct_top,$(TOP_ECO_TRIM),ECO_REPAIRS=trunk) ECO_SOURCE=$(CURDIR)/$(TOP_ECO_ROUTE) \
+	  ECO_REPAIRS=trunk \
+	  $(FLOW_STAGE) $(TOP_ECO_TRIM) eco \
 	  $(TOP_ECO_ROUTE)/stamps/gds.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco.tcl \
 	  $(FLOW_LIB)/clocktree.tcl $(FLOW_LIB)/trunk.tcl $(FLOW_LIB)/route_faults.tcl flow/rct_top/clock.tcl \
 	  flow/rct_top/setup.tcl flow/rct_top/eco.tcl constraints/rct_top.sdc \
+	  -- $(call openroad_at,top) $(FLOW_LIB)/eco.tcl
+
+.PHONY: top-eco-trim
+
+# Final round on the trim round, in a folder of its own, with the port
+# budgets read on the trimmed tree: slew repair (R20w:
+# u_egress.entry[4714]/SI at 323.1 ps against 320 ps) and hold, and a
+# detailed route of what changed that must end without faults. The hold
+# repair keeps 40 ps of setup slack where it puts buffers, because the new
+# cells' nets have no parasitics in the session. This is the top's layout
+# of record.
+TOP_ECO_FINAL := build/rct_top_final
+TOP_ECO_FINAL_REPAIRS := design hold
+TOP_ECO_FINAL_SETUP_MARGIN := 40
+
+top-eco-final: top-eco-trim
+	@mkdir -p $(TOP_ECO_FINAL) && cp build/rct_top/1_synth.v $(TOP_ECO_FINAL)/
+	@$(call flow_env,rct_top,$(TOP_ECO_FINAL),ECO_REPAIRS=$(TOP_ECO_FINAL_REPAIRS) ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN)) \
+	  ECO_SOURCE=$(CURDIR)/$(TOP_ECO_TRIM) \
+	  ECO_REPAIRS="$(TOP_ECO_FINAL_REPAIRS)" ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN) \
+	  $(FLOW_STAGE) $(TOP_ECO_FINAL) eco \
+	  $(TOP_ECO_TRIM)/stamps/eco.sha $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco.tcl \
+	  $(FLOW_LIB)/route_faults.tcl flow/rct_top/setup.tcl flow/rct_top/eco.tcl constraints/rct_top.sdc \
 	  -- $(call openroad_at,top) $(FLOW_LIB)/eco.tcl
 	@$(call flow_env,rct_top,$(TOP_ECO_FINAL),ECO_REPAIRS=$(TOP_ECO_FINAL_REPAIRS) ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_FINAL_SETUP_MARGIN)) $(FLOW_STAGE) $(TOP_ECO_FINAL) gds \
 	  $(TOP_ECO_FINAL)/stamps/eco.sha $(FLOW_LIB)/gds.sh scripts/gds.py \

@@ -6,7 +6,7 @@ METRICS_STAGE      ?= 6_final
 # Each level's layout is its ECO's (build/LEVEL_eco), which the top reads
 METRICS_BANK_DB    ?= build/rct_bank_eco/$(METRICS_STAGE).odb
 METRICS_INGRESS_DB ?= build/rct_ingress_eco/$(METRICS_STAGE).odb
-METRICS_TOP_DB     ?= build/rct_top_eco4/$(METRICS_STAGE).odb
+METRICS_TOP_DB     ?= build/rct_top_final/$(METRICS_STAGE).odb
 METRICS_BUILD      := build/metrics
 METRICS_OPENROAD   := openroad -no_init -no_splash -exit -threads 2
 

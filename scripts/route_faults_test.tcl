@@ -5,9 +5,9 @@
 # markers with their sources, the bad one (an unparsed line) and a count
 # that differs from the database's must stop the parser.
 # ROUTE_FAULTS_TEST=db (openroad): the routed database ROUTE_FAULTS_DB, with
-# ROUTE_FAULTS_DAMAGE sourced if given, must hold no fault; prints
-# "route faults: N" and exits 1 when N > 0, with the faults written to
-# ROUTE_FAULTS_REPORT.
+# ROUTE_FAULTS_DAMAGE sourced if given, must hold no fault and no net
+# without wire; prints "route open nets: N" or "route faults: N" and exits 1
+# when N > 0, with the faults written to ROUTE_FAULTS_REPORT.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/lib/route_faults.tcl
@@ -52,6 +52,11 @@ if {$mode eq "db"} {
     source $::env(ROUTE_FAULTS_DAMAGE)
   }
   set block [ord::get_db_block]
+  set open [route_open_nets $block]
+  if {[llength $open]} {
+    puts "route open nets: [llength $open] (first: [lindex $open 0])"
+    exit 1
+  }
   set count [route_fault_count $block]
   if {$count > 0} {
     set markers [route_marker_report $block $::env(ROUTE_FAULTS_REPORT)]

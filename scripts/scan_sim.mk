@@ -15,7 +15,7 @@ SCAN_SIM         := python3 scripts/scan_sim.py --threads $(SCAN_SIM_THREADS) \
 # Each level's layout is its ECO's (build/LEVEL_eco), which the top reads
 SCAN_SIM_NETLIST_rct_bank    ?= $(SCAN_SIM_BUILD)/netlists/$(SCAN_SIM_STAGE)/rct_bank_eco.v
 SCAN_SIM_NETLIST_rct_ingress ?= $(SCAN_SIM_BUILD)/netlists/$(SCAN_SIM_STAGE)/rct_ingress_eco.v
-SCAN_SIM_NETLIST_rct_top     ?= $(SCAN_SIM_BUILD)/netlists/$(SCAN_SIM_STAGE)/rct_top_eco4.v
+SCAN_SIM_NETLIST_rct_top     ?= $(SCAN_SIM_BUILD)/netlists/$(SCAN_SIM_STAGE)/rct_top_final.v
 
 scan_sim_report = build/$(1)/reports/scan_chains.rpt
 scan_sim_part   = --partition $(1)=$(SCAN_SIM_NETLIST_$(1)),$(call scan_sim_report,$(1))

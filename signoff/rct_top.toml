@@ -7,17 +7,18 @@ design  = "design.json"
 
 [files]
 synth = "build/rct_top/1_synth.v"
-odb   = "build/rct_top_eco4/6_final.odb"
-gds   = "build/rct_top_eco4/6_final.gds"
+odb   = "build/rct_top_final/6_final.odb"
+gds   = "build/rct_top_final/6_final.gds"
 
 # The ECO on the routed top (flow/rct_top/eco.tcl) takes the delay cells off
 # the lrx_ inputs, repairs hold again and adds clock buffers, repeaters and
 # sizes; its hold round (make top-eco-hold) takes trunk pads out where a
 # top tap's latest register comes too late and repairs hold once more on
 # the routed ECO, its route round (make top-eco-route) routes the hold
-# round's placement anew, and its trim round (make top-eco-final) trims the
-# late taps again, repairs slew and hold on that route's own extraction and
-# routes what changed
+# round's placement anew, its trim round (make top-eco-trim) trims the late
+# taps again on that route's own extraction, and its final round (make
+# top-eco-final) repairs slew and hold with the port budgets read on the
+# trimmed tree
 [frozen]
 start  = "build/rct_top/6_final.odb"
 keep   = ["logic", "pins", "outline"]

@@ -417,12 +417,17 @@ if {"route" in $eco_repairs} {
     puts "eco: route: [eco_destroy_at_markers $block $markers] markers of the source's detailed route"
   }
 }
+# The trim has taken these wires off already; a trim alone (run R21c's
+# first try) routed nothing and left the tap's net open
 foreach name $trunk_nets {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    dict set destroyed $name 1
+  if {$net eq "NULL"} {
+    error "eco: trimmed net $name is not in the database"
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set destroyed $name 1
 }
 puts "eco: [dict size $destroyed] nets lose their wires"
 # (the partitions keep the status that the flow gave them)
@@ -509,7 +514,12 @@ for {set attempt 1} {[dict size $destroyed] > 0} {incr attempt} {
 # count in the log): run R20u's hold round ended its route with 256 faults
 # and went on to fill and streaming as if clean
 set route_faults [route_fault_count $block]
-puts "eco: detailed route leaves $route_faults faults"
+set open_nets [route_open_nets $block]
+puts "eco: detailed route leaves $route_faults faults and [llength $open_nets] nets without wire"
+if {[llength $open_nets]} {
+  puts "eco: first net without wire: [lindex $open_nets 0]"
+  incr route_faults [llength $open_nets]
+}
 
 # Fill, netlist and parasitics as the final stage writes them
 set fill_cells {}

@@ -2,7 +2,8 @@
 # route_faults.tcl : the detailed router's faults in a database
 # -----------------------------------------------------------------------------
 # The router keeps its faults as markers of the category DRC in the
-# database. route_fault_count counts them; route_marker_report writes them
+# database. route_fault_count counts them, route_open_nets names the nets
+# that the route left without wire, and route_marker_report writes them
 # in the router's text form and reads them back, line by line, as
 # {type {sources} {x0 y0 x1 y1} layer} (sources such as net:NAME, inst:NAME).
 # Any line that does not parse, or a count that differs from the database's,
@@ -44,6 +45,23 @@ proc route_markers_parse {path expected} {
     error "route faults: $path gives [llength $markers] markers, the database $expected"
   }
   return $markers
+}
+
+# Signal and clock nets that join two or more pins and hold no wire
+proc route_open_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  return $open
 }
 
 proc route_marker_report {block path} {
