@@ -755,7 +755,15 @@ without access point (DRT-1231), left 256 faults. The route round
 flow's own route stages: on R20u's placement it routed clean (run R20w),
 with 595.5 ps of core insertion at SS, its latest sinks egress registers
 whose clock wires came about 4 ps longer, and one scan input 3.1 ps over
-the 320 ps slew limit (``runs/2026-12-27-r20u-r20w.rst``).
+the 320 ps slew limit (``runs/2026-12-27-r20u-r20w.rst``). The trim round
+(``make top-eco-trim``) reads that route's own extraction and takes one
+more pad out above the egress tap ``east_gates_1`` (595.5 to 573.6 ps).
+Slew and hold are repaired after it in a session of their own (``make
+top-eco-final``), because the port budgets follow the register nearest the
+mean clock arrival, chosen when the constraints are read, and a register
+under the trimmed tap had held that place (run R21). The result, run R21c,
+reads 593.7 ps of core insertion and 66.4 ps of core skew at SS, its
+latest sink bank 2's register file (``runs/2026-12-27-r21.rst``).
 
 The trunk does not keep the plan's division of the insertion delay: the
 partitions' trees publish at most 214.2 ps (bank) and 186.9 ps (ingress)

@@ -326,8 +326,9 @@ top-eco-route: top-eco-hold
 # too late and routes the nets past them. It repairs nothing else: the port
 # budgets follow the register nearest the mean arrival, chosen when the
 # constraints are read, and in run R21 that register hung under the trimmed
-# tap, so the budgets of that session's hold repair came 22 ps early at SS
-# and 94 hold buffers went in, one of which cost sign-off 18.5 ps of setup.
+# tap, so that session's hold repair read the budgets 22 ps early at SS, and
+# a hold buffer that it put on eg_tready's path cost sign-off 18.5 ps of
+# setup.
 TOP_ECO_TRIM := build/rct_top_trim
 
 top-eco-trim: top-eco-route

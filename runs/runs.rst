@@ -75,6 +75,10 @@ R15x    f2fbbef     rct_bank     views (ECO)          --         --           --
 R20u    f2fbbef     rct_top      ECO, routing         --         --           --         --        --     trim and hold again, past DRT-1231 by a second route in the session: 256 routing faults left (router); flat insertion **593.5** ps at SS, skew 71.0 ps (record R20u)
 R20v    f2fbbef*    rct_top      ECO, routing         --         --           --         --        --     route round on R20u's faults (2,547 nets): DRT-1231 on two untouched SE pins, stopped in its retry at 1,137 faults
 R20w    a3bb5d0*    rct_top      sign-off (ECO)       +59.7      0            +9.5       0         0      R20u's placement routed anew: SIGNOFF FAIL, 28 passed, electrical 1 pin 0.3231 ns against 0.32 ns; flat insertion **595.5** ps, skew 67.4 ps
+R16x    f52cdd3     rct_ingress  views (ECO)          --         --           --         --        --     the ingress from its global route to its views again by ``make``: databases, netlists and views equal to R16's and R16e's byte for byte (GDS and SPEF apart from dates, the ECO's DEF in the register file's status) (record R21)
+R21     4c49f1c     rct_top      sign-off (ECO)       -18.5      -28.0        +14.5      --        --     trim, slew and hold on R20w's extraction in one session: insertion 593.7 ps flat, slew met, but setup -18.5 ps on eg_tready (port budgets read 22 ps early after the trim); sign-off stopped before drc (record R21)
+R21b    c9716d2     rct_top      ECO, routing         --         --           --         --        --     R21 with a 40 ps setup margin in the hold repair: the same 94 hold buffers; stopped in its route
+R21c    ba63eb4     rct_top      sign-off (ECO)       +66.9      0            +14.3      --        0      the trim alone, then slew and hold in a new session: SIGNOFF OPEN, 29 passed, ``ir`` open; flat insertion 593.7 ps, skew 66.4 ps; the top of record (record R21)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -129,11 +133,16 @@ the route repair of ``flow/lib/eco.tcl`` before a3bb5d0 moved its parser
 to ``flow/lib/route_faults.tcl``; R20w's final stage ran after the
 partitions of its route were set LOCKED again, as 3ee3e77's
 ``flow/lib/unroute.tcl`` does). R15x ran by ``make bank-views`` in a clean
-checkout of f2fbbef (``runs/2026-12-27-r20u-r20w.rst``). C5 and T4 ran in sessions of
+checkout of f2fbbef (``runs/2026-12-27-r20u-r20w.rst``). R21, R21b and
+R21c ran by the stage commands of ``make top-eco-final`` and ``make
+top-eco-trim`` of the named commits at 8 threads, in checkouts of their own
+on R20w and the partition copies of R20; R16x ran by ``make ingress-views``
+in the checkout of R15x, brought to f52cdd3 (``runs/2026-12-27-r21.rst``). C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.
 
 Short excerpts of the routed partitions' reports (worst paths, static drop,
 router markers) are in ``runs/excerpts/``; ``runs/signoff.csv`` holds the
-figures that ``signoff run --record`` wrote for R2 and R3.
+figures that ``signoff run --record`` wrote for the levels' runs of record
+(the top's rows from R21c).

@@ -22,7 +22,8 @@ pins.*
 
 ![rct_top routed](doc/images/rct_top.png)
 
-*`rct_top` routed (run R20 with its ECO R20e), its M7 to M9 straps and
+*`rct_top` routed (run R21c: R20 with its ECO R20e, the hold round R20u,
+the route round R20w, then the trim and final rounds), its M7 to M9 straps and
 the cells' implant and outline layers left out of the picture: 560.2 x
 112 um, the ingress and four banks as hardened blocks, the top's west
 region and the egress in the east region, the clock trunk in the south
@@ -32,32 +33,31 @@ channel.*
 `signoff run`, each after a functional ECO on its routed database. The
 partitions of record are the bank R15 with its ECO R15e and the ingress
 R16 with its ECO R16e, built by `make` in a clean clone: `rct_bank-eco`
-and `rct_ingress-eco` give SIGNOFF PASS (28 checks each). The top of record
-is R20 with its ECO R20e (`runs/2026-12-26-r20.rst`): SIGNOFF OPEN, 29 checks passed, and only `ir` open under its pending row (3.53% on VDD and 3.35% on VSS against 2.5%; sign-off counts each SRAM at its Liberty power plus the limits' 2 mW, and with the SRAMs at the specification's figures alone the top drops 1.35% and 1.53%, `make ir-sram`). The RTL
-is frozen at commit bcdb1ed.
+and `rct_ingress-eco` give SIGNOFF PASS (28 checks each). The top of
+record is R21c (`runs/2026-12-27-r21.rst`): SIGNOFF OPEN, 29 checks
+passed, and only `ir` open under its pending row (3.53% on VDD and 3.35%
+on VSS against 2.5%; sign-off counts each SRAM at its Liberty power plus
+the limits' 2 mW, and with the SRAMs at the specification's figures alone
+the top drops 1.35% and 1.53%, `make ir-sram`). The RTL is frozen at
+commit bcdb1ed.
 
-The project's flat timing had read every net through a partition port
-without wire (the top's parasitics were read last); read correctly, the
-previous top R19h has 111.7 ps of core skew and 649.9 ps of core
-insertion at SS. R20 balances each trunk entry's latest sink by late
-arrivals on corrections read with the corrected flat run, with the east
-region's clock gates on three taps. Flat, R20e meets setup and hold at
-both corners (hold +6.7 ps at FF), the core skew limit (78.5 ps at SS,
-61.4 ps at FF) and the station-register limit (18.0 ps at worst), and
-misses core insertion by 6.5 ps: 601.5 ps at SS, on two of the top's own
-small taps. The top's hold round now first takes a trunk pad out above any
-such tap (`trunk_trim`). Its run on R20e, R20u, meets core insertion flat
-(593.5 ps at SS, skew 71.0 ps), but its detailed route, retried in the
-same session after DRT-1231, left 256 routing faults
-(`runs/2026-12-27-r20u-r20w.rst`). The new route round routes that
-placement anew by the flow's route stages (R20w): routed clean, it gives
-SIGNOFF FAIL (28 checks passed, `ir` open under its row), its one failed check `electrical`: one scan input at 0.3231 ns of slew at SS against 0.32 ns,
-and 595.5 ps of core insertion flat, 0.5 ps over the limit, on egress
-registers whose clock wires the new route made longer. R20e therefore stays
-the top of record. The plan's split of the insertion delay between trunk
-and partition trees is not the design's: the trunk reaches the
-partitions' ports at about 350 to 380 ps and the top's small taps at up to
-546.7 ps, against 250 ps.
+The top's clock balance was closed on its routed extraction. R20 balances
+each trunk entry's latest sink by late arrivals; its ECO R20e read 601.5
+ps of core insertion flat at SS, on two of the top's small taps. The hold
+round R20u takes a trunk pad out above such taps (`trunk_trim`) and
+repairs hold, and the route round R20w routes that placement anew by the
+flow's route stages (R20u's own route had left 256 faults). R20w came 0.5
+ps over (595.5 ps, on the egress tap `east_gates_1`) with one slew pin
+over its limit. The trim round then reads R20w's extraction, the one that
+sign-off reads, and takes one more pad out above that tap; the final round
+repairs slew and hold in a new session, with the port budgets read on the
+trimmed tree. Flat, R21c meets setup and hold at both corners (setup +26.4
+ps at SS, hold +6.7 ps at FF), core skew (66.4 ps at SS, 59.6 ps at FF),
+core insertion (593.7 ps at SS, bank 2's register file the latest sink)
+and the station-register limit (18.0 ps). The plan's split of the
+insertion delay between trunk and partition trees is not the design's:
+the trunk reaches the partitions' ports at about 350 to 380 ps and the
+top's small taps at up to 528.8 ps, against 250 ps.
 
 ## Targets and results
 
@@ -68,31 +68,31 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 |---|---|---|---|
 | Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R13e, R14h |
 | Bench runs passing | 12 of 12 | 12 of 12 at every level | R12e, R13e, R14h |
-| Gate-level runs, top | every run | 24 of 24 | R20e |
+| Gate-level runs, top | every run | 24 of 24 | R21c |
 | Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14h |
 | Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14h |
-| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +61.7 ps | R15e, R16e, R20e |
-| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.7 ps / +9.5 ps (SS +35.0 ps) | R15e, R16e, R20e |
-| Shift-mode setup and hold, every level | 0 or more | met (top: +5,923.4 ps setup at SS, +35.0 ps hold at SS, +9.5 ps at FF) | R15e, R16e, R20e |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +66.9 ps | R15e, R16e, R21c |
+| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.7 ps / +14.3 ps (SS +32.8 ps) | R15e, R16e, R21c |
+| Shift-mode setup and hold, every level | 0 or more | met (top: +5,927.2 ps setup at SS, +32.8 ps hold at SS, +14.3 ps at FF) | R15e, R16e, R21c |
 | Utilization, bank / ingress (routed) | at least 52% / 55% | 53.14% / 61.08% | `make metrics` on R15e, R16e |
-| Hold-buffer area, bank / ingress / top / total | under 10% | 5.63% / 7.44% / 6.40% / 6.36% | `make metrics` on R15e, R16e, R20e |
-| SLVT share, bank / ingress / top / total | at most 32% | 4.88% / 2.75% / 3.61% / 4.01% | `make metrics` on R15e, R16e, R20e |
+| Hold-buffer area, bank / ingress / top / total | under 10% | 5.63% / 7.44% / 6.71% / 6.43% | `make metrics` on R15e, R16e, R21c |
+| SLVT share, bank / ingress / top / total | at most 32% | 4.88% / 2.75% / 3.59% / 4.01% | `make metrics` on R15e, R16e, R21c |
 | Published partition latency at SS | inside one 70 ps window each | bank 161.8 to 214.2 ps, ingress 164.3 to 186.9 ps (views without the clock driver); with it 188.7 to 241.0 ps and 193.3 to 216.0 ps | views of R15e, R16e |
-| Trunk, clock pin to any tap / taps' spread | 250 ps / 30 ps | **546.7** / **194.8** ps at SS (partitions' ports 351.8 to 382.9 ps; the top's small taps up to 546.7 ps) | `make flat` on R20e |
-| Partitions' sink ranges, one window | 70 ps | 65.0 ps at SS, 60.0 ps at FF | `make flat` on R20e |
-| Station registers of neighbouring partitions | 30 ps | 18.0 ps at SS (ingress to bank 0), 15.1 ps at FF | `make flat` on R20e |
-| Clock-pin slew at TT | 60 ps | met at every level | R15e, R16e, R20e |
-| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R16e, R20e |
-| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% (R13e) / **3.53%** (VDD), **3.35%** (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R15e, R13e, R19h; `make ir-sram` on R14h |
-| DRC markers judged | 0 | 0 at every level | R15e, R16e, R20e |
-| LVS and routing | pass | pass at every level | R15e, R16e, R20e |
-| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R15e, R16e, R20e |
+| Trunk, clock pin to any tap / taps' spread | 250 ps / 30 ps | **528.8** / **176.7** ps at SS (partitions' ports 352.1 to 382.6 ps; the top's small taps up to 528.8 ps) | `make flat` on R21c |
+| Partitions' sink ranges, one window | 70 ps | 63.0 ps at SS, 59.6 ps at FF | `make flat` on R21c |
+| Station registers of neighbouring partitions | 30 ps | 18.0 ps at SS (ingress to bank 0), 15.1 ps at FF | `make flat` on R21c |
+| Clock-pin slew at TT | 60 ps | met at every level | R15e, R16e, R21c |
+| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R16e, R21c |
+| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% (R13e) / **3.53%** (VDD), **3.35%** (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R15e, R13e, R21c; `make ir-sram` on R14h |
+| DRC markers judged | 0 | 0 at every level | R15e, R16e, R21c |
+| LVS and routing | pass | pass at every level | R15e, R16e, R21c |
+| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R15e, R16e, R21c |
 | Four-state reset simulation | no X | pass | `make reset-x` |
-| Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.7 ps at SS, +6.7 ps at FF | `make flat` on R20e, R15e, R16e |
-| Flat `clk_core` skew, every core sink | 100 ps | 78.5 ps at SS, 61.4 ps at FF (R19h read correctly: 111.7 ps at SS) | `make flat` on R20e, R15e, R16e |
-| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | **601.5** / 588.9 ps at SS, 371.9 / 341.5 ps at FF (R19h read correctly: 649.9 ps at SS); with the trunk trim 593.5 ps (R20u, routing faults left) and **595.5** ps (R20w) at SS | `make flat` on R20e, R20u, R20w, R15e, R16e |
-| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS; `rct_top` R20e: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R20e |
-| `clk_csr` against the core mean | within 50 ps | mean 586.0 against 561.8 ps at SS, 339.1 against 344.0 ps at FF (late arrivals, flat) | `make flat` on R20e |
+| Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.7 ps at SS, +6.7 ps at FF | `make flat` on R21c, R15e, R16e |
+| Flat `clk_core` skew, every core sink | 100 ps | 66.4 ps at SS, 59.6 ps at FF | `make flat` on R21c, R15e, R16e |
+| Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 593.7 / 584.2 ps at SS, 370.2 / 339.8 ps at FF (R20e 601.5 ps, R20w 595.5 ps at SS) | `make flat` on R21c, R15e, R16e |
+| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS; `rct_top` R21c: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R21c |
+| `clk_csr` against the core mean | within 50 ps | mean 581.5 against 561.8 ps at SS, 337.4 against 344.0 ps at FF (late arrivals, flat) | `make flat` on R21c |
 | Power, workload | -- | 283.6 mW at TT (banks 64.67 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R19h; `make ir-sram` on R14h |
 
 ## Building and testing
@@ -108,8 +108,8 @@ The test command is:
 It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
 `signoff run --early` at every level, and the routing-fault parser check. `.ci/run` installs what it needs and
-calls it. From a clean clone of commit a3bb5d0, at `THREADS=4`, it passed
-all 12 steps (1,051 s of steps).
+calls it. From a clean clone of commit ba63eb4, at `THREADS=4`, it passed
+all 12 steps (1,014 s of steps).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
@@ -126,7 +126,7 @@ cover what `signoff` does not measure:
 | `make metrics` | Hold-buffer area per level and in total; SLVT share; utilization per partition | under 10%; at most 32%; 52% bank, 55% ingress |
 | `make scan-sim` | Shift simulation through every chain at every level, flat at the top | every chain returns its pattern |
 | `make reset-x` | Four-state Icarus simulation of the top RTL: no control output unknown after reset, and `lrx_ready` low from the power-on reset's assertion through the second `clk_link` edge after its release | no X |
-| `make route-faults-check`, `route-faults-fails` | The detailed router's faults as markers in a routed database (`flow/lib/route_faults.tcl`), which the ECO stages and the top's route round count after their detailed route: the parser on the case reports (in CI), and the count on a routed database | no fault |
+| `make route-faults-check`, `route-faults-fails` | The detailed router's faults as markers in a routed database, and signal or clock nets without wire (`flow/lib/route_faults.tcl`), which the ECO stages and the top's route round count after their detailed route: the parser on the case reports (in CI), and the count on a routed database with one added marker and with one net's wire taken off | no fault |
 
 Each has a `-fails` target that feeds it a bad input and passes only when the
 check fails. The constraints set no clock-path slew limit, so no clock-slew
@@ -138,7 +138,7 @@ Other targets:
 |---|---|
 | `make bank-route`, `ingress-route`, `top-route` | Flow of one level to GDS |
 | `make bank-views`, `ingress-views` | Partition views: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, latency |
-| `make bank-eco`, `ingress-eco`, `top-eco`, `top-eco-hold`, `top-eco-route` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: hold; top: the `lrx_` delay cells out, hold again, far clock pins and slew, then a round on the routed ECO that takes a trunk pad out wherever a top tap's latest register comes after 593 ps, and repairs hold; then `top-eco-route`, which routes that placement anew by the route stages) |
+| `make bank-eco`, `ingress-eco`, `top-eco`, `top-eco-hold`, `top-eco-route`, `top-eco-trim`, `top-eco-final` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: hold; top: the `lrx_` delay cells out, hold again, far clock pins and slew, then a round on the routed ECO that takes a trunk pad out wherever a top tap's latest register comes after 593 ps, and repairs hold; `top-eco-route`, which routes that placement anew by the route stages; `top-eco-trim`, the trim again on that route's extraction; and `top-eco-final`, slew and hold in a new session, the top's layout of record) |
 | `make trunk-estimates`, `trunk-means` | Each trunk entry's latest sink in a flat run's clock report against the balance's estimate on the tree stage (`trunk-estimates` makes those estimates again by the present measure): the corrections that `flow/rct_top/clock.tcl` gives the balance (`trunk-means-fails`: a cut report must stop it) |
 | `make ir-sram` | The top's power and drop checks of `signoff` with each partition's SRAMs at the specification's figures (diagnostic) |
 | `make handoff` | Hand-off views of every level under `build/handoff` (not final) |
@@ -174,40 +174,26 @@ earlier runs at the counts that the run table gives.
   specification's figures the top drops 1.35% and 1.53% (`make ir-sram`,
   specification section 11.3). The row stays pending until the limits and
   the register files' power count the SRAMs once.
-- Core insertion 601.5 ps at SS against 595 ps (R20e, the top of record;
-  R19h read with the corrected flat script 649.9 ps). The latest sinks of
-  R20e hang on two of the top's own small taps (`west` and
-  `at_trunk_east_net_0`), whose routed arrivals came 10 ps over the
-  balance's corrected estimates. The hold round's trunk trim takes a pad
-  out above them: on R20e (R20u) it brought those taps to 572.5 to 583.9 ps
-  and the flat insertion to 593.5 ps, with the partitions' latest sinks at
-  582.0 to 593.5 ps, but R20u's detailed route left 256 faults. Routed
-  anew (R20w), the egress's latest registers came to 595.5 ps, 0.5 ps
-  over. Attempts on the balance: R17 (midway means), R19 (corrected
-  means), R20 (latest sinks); on its routing: R20u, R20v, R20w
-  (`runs/2026-12-27-r20u-r20w.rst`).
-- R20w, the flow's present top (`make top-eco-route`): one scan input,
-  `u_egress.entry[4714]/SI`, at 0.3231 ns of slew at SS in `func` and
-  `shift` against 0.32 ns, after the new route; it stands in
-  `signoff/pending`. R20w's sign-off run, made before that row, reported SIGNOFF FAIL: 28 passed, `electrical` failed, `ir` open; setup +59.7 ps at SS, hold +30.6 ps at SS and +9.5 ps at FF, DRC 0, LVS pass.
 - The plan's split of the 595 ps between the trunk (250 ps, taps within 30
   ps) and the partitions' trees (300 ps) is not the design's: the
   partitions' trees publish at most 214.2 ps, the trunk with its pads
-  reaches their ports at 351.8 to 382.9 ps and the top's small taps, whose
-  registers hang right behind them, at up to 546.7 ps (R20e, flat at SS:
-  tap spread 194.8 ps). The partitions' sink ranges do lie in one 65.0 ps
+  reaches their ports at 352.1 to 382.6 ps and the top's small taps, whose
+  registers hang right behind them, at up to 528.8 ps (R21c, flat at SS:
+  tap spread 176.7 ps). The partitions' sink ranges do lie in one 63.0 ps
   window and the station registers within 18.0 ps.
-- R19e's one sign-off miss (-2.1 ps at FF on `u_egress.entry[3181]/SI`,
-  behind a clock buffer that the ECO added) was repaired by the hold round
-  (R19h); R20e, signed off without such a round, meets hold at FF by +9.5 ps, on that same scan input.
+- The final round's hold repair keeps 40 ps of setup slack; the value was
+  set once, not tuned. Whether the new reading of the port budgets or that
+  margin kept R21's setup miss away is not separated (R21b, with the margin
+  alone, was stopped before its sign-off).
 - The flat runs before 85d9acb read every net through a partition port
   without wire (`runs/2026-12-26-r20.rst`, section 1); their skew,
   insertion and hold figures (R14h to R19h) were optimistic for the banks'
   clock and pessimistic for hold across the boundaries. The ECO's bank-3
   hold derate (0.72) was set on such readings; with the corrected flat run
   0.77 would match R19h's worst path, and 0.72 is kept as the safer value.
-- The top's ECO and its hold round reroute every net whose pins moved,
-  which took about 80 minutes on R20e.
+- The top's ECO rounds reroute every net whose pins moved, and the router
+  passes over the whole top even for one net: the trim round's one net took
+  52 minutes (R21c).
 - GDS without a date (from 73bc540): the partitions' and the top's GDS
   streamed by `make` now differ from those that R15e's, R16e's and R19e's
   sign-off runs judged, so a new `make signoff` judges them again. R17e's
@@ -241,8 +227,9 @@ earlier runs at the counts that the run table gives.
   route round on R20u's faults (R20v: two `SE` pins). The cause is not
   found. A retry in the same session after it left 256 faults (R20u);
   the top's route round therefore routes the whole placement anew, which
-  routed clean (R20w). The ECO stages now count the router's faults and
-  stop on any (`flow/lib/route_faults.tcl`).
+  routed clean (R20w). The ECO stages now count the router's faults and the
+  nets left without wire, and stop on any (`flow/lib/route_faults.tcl`).
+  R21 and R21c met no DRT-1231.
 - `make` from a clean checkout: every level was built by `make` in a clean
   clone (R15, R16 and R17 with its ECO R17e, at the pinned thread counts).
   R19 and R20 ran the top's stages by the stage commands of `make
@@ -255,7 +242,11 @@ earlier runs at the counts that the run table gives.
   3). Run on by `make bank-views` at f2fbbef (R15x), the bank's later
   stages, its ECO and its views came out as R15's and R15e's byte for byte,
   the GDS and SPEF files apart from their dates; the ingress's shift and
-  global-route stages did too, and its detailed route was not run again
-  (`runs/2026-12-27-r20u-r20w.rst`, section 4). The top's rounds R20u and
-  R20w ran by stage commands on copies, as R19 and R20 did. `FLOW_DRY_RUN=1 make TARGET`
-  names the stages that a run would redo.
+  global-route stages did too (`runs/2026-12-27-r20u-r20w.rst`, section
+  4), and run on by `make ingress-views` at f52cdd3 (R16x) its later
+  stages, its ECO and its views came out as R16's and R16e's, apart from
+  the GDS and SPEF dates and the register file's status in the ECO's DEF
+  (`runs/2026-12-27-r21.rst`, section 4). The top's rounds R20u to R21c
+  ran by stage commands on copies, as R19 and R20 did, and `make` has not
+  built the top from a clean checkout. `FLOW_DRY_RUN=1 make TARGET` names
+  the stages that a run would redo.
