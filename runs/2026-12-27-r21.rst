@@ -33,11 +33,12 @@ The flat timing read the same path at -23.2 ps, through ``hold6013``
 (HB4xp67, 120.6 ps at SS), and met the insertion limit (593.7 ps at SS,
 bank 2's ``wclk`` the latest sink).
 
-The cause is in the port budgets. ``at_mean_arrival`` ties every
+The port budgets moved under the repair. ``at_mean_arrival`` ties every
 ``clk_core`` port delay to the register nearest the mean clock arrival,
-chosen when the constraints are read. In R21's session that register was
-``u_egress.entry[1074]``, whose clock comes through ``g_entry[4]``'s gate
-off ``trunk_tap_east_gates_1``, the tap that the trim made 22 ps earlier.
+chosen when the constraints are read. Read the same way on R20w in a
+diagnostic session, that register is ``u_egress.entry[1074]``, whose clock
+comes through ``g_entry[4]``'s gate off ``trunk_tap_east_gates_1``, the
+tap that the trim made 22 ps earlier.
 The session's later hold repair therefore read every ``clk_core`` port
 budget 22 ps early at SS (about 13 ps at FF), and with it the setup of the
 input paths 22 ps better than sign-off, which chooses
@@ -47,8 +48,8 @@ input paths 22 ps better than sign-off, which chooses
 =====================================
 
 R21b added ``-setup_margin 40`` to the hold repair (c9716d2). Its session
-found the same 103 endpoints and put in the same 94 buffers, since the
-budgets were still 22 ps early; it was stopped in its detailed route.
+found the same 103 endpoints and put in the same 94 buffers. It was
+stopped in its detailed route, before sign-off.
 
 3. R21c: the trim and the repairs in two sessions
 =================================================
@@ -80,8 +81,7 @@ Nearly as many endpoints missed the 15 ps margin as in R21 (99 against
 buffer went on ``eg_tready``'s path (``_15593_`` is driven as before the
 ECO), and sign-off meets setup on every path. Whether the new reading or
 the margin kept it off is not separated: R21b, with the margin alone, was
-stopped before its sign-off.
-Its detailed route (2,455 nets: 6,926, 501, 321, 0 violations) took most
+stopped before its sign-off. Its detailed route (2,455 nets: 6,926, 501, 321, 0 violations) took most
 of the stage's 3,534 s.
 
 The table compares R20w, R21 and R21c. Sign-off figures are the run's own,
@@ -108,8 +108,8 @@ Partition window (70 ps)            62.9            63.0            63.0
 ==================================  ==============  ==============  ==============
 
 R21c's latest core sink is bank 2's register file (``wclk``, 593.7 ps at
-SS); the top's own sinks end at 586.6 ps and the egress tap
-``east_gates_1`` at 573.6 ps. Sign-off gave SIGNOFF OPEN with ``ir`` open
+SS); the top's own sinks end at 586.6 ps, and ``u_egress.entry[823]``,
+R20w's latest, comes at 574.2 ps. Sign-off gave SIGNOFF OPEN with ``ir`` open
 under its lock row (3.53% on VDD, 3.35% on VSS), DRC 0 and LVS pass.
 ``make metrics``: hold buffers 6.71% of the top's cell area (6.43% in
 total), SLVT 3.59% (4.01% in total). ``make scan-sim`` passed on all 16
@@ -119,15 +119,15 @@ chains. R21c is the top of record.
 =========================================
 
 ``make ingress-views`` in the checkout of R15x, brought to f52cdd3, ran
-the ingress on from its global route (8 threads; detailed route 4,591 s, final 141 s,
-GDS, ECO 117 s, views 229 s). The routed and final databases, the final
-DEF and netlist equal R16's byte for byte, the ECO's netlist equals
+the ingress on from its global route (8 threads; detailed route 4,591 s,
+final 141 s, ECO 117 s, views 229 s). The routed and final databases, the
+final DEF and netlist equal R16's byte for byte, the ECO's netlist equals
 R16e's, and so do the views that the top reads (LEF, Liberty at SS, TT and
-FF, netlist, latency files). The
-GDS files differ only in the dates of their library and structure records
-and the SPEF files only in their ``*DATE`` line. The ECO's database and
-DEF differ in one line, the register file's status (``FIXED`` here,
-``PLACED`` in R16e), which 3ee3e77's ECO no longer changes.
+FF, netlist, latency files). The GDS files differ only in the dates of
+their library and structure records and the SPEF files only in their
+``*DATE`` line. The ECO's DEF differs in one line, the register file's
+status (``FIXED`` here, ``PLACED`` in R16e), which 3ee3e77's ECO no longer
+changes, and its database differs with it.
 
 5. What stays open
 ==================
