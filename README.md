@@ -108,8 +108,8 @@ The test command is:
 It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
 `signoff run --early` at every level, and the routing-fault parser check. `.ci/run` installs what it needs and
-calls it. From a clean clone of commit ba63eb4, at `THREADS=4`, it passed
-all 12 steps (1,014 s of steps).
+calls it. From a clean clone of commit 332a723, at `THREADS=4`, it passed
+all 12 steps (1,017 s of steps).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
