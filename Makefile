@@ -72,7 +72,8 @@ ci:
 	scripts/ci.sh check-cases=check-cases bench-top=bench-top bench-bank=bench-bank \
 	  bench-ingress=bench-ingress mutants=mutants coverage=coverage bank-gpl=bank-gpl \
 	  floorplan-check=floorplan-check early-bank=early-bank early-ingress=early-ingress \
-	  early-top=early-top route-faults-check=route-faults-check
+	  early-top=early-top route-faults-check=route-faults-check \
+	  reset-x=reset-x reset-x-fails=reset-x-fails
 
 clean:
 	rm -rf build/*

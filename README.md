@@ -107,7 +107,9 @@ The test command is:
 
 It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
-`signoff run --early` at every level, and the routing-fault parser check. `.ci/run` installs what it needs and
+`signoff run --early` at every level, the routing-fault parser check, and
+the four-state reset simulation with its failing copies (`make reset-x`,
+`make reset-x-fails`). `.ci/run` installs what it needs and
 calls it. From a clean clone of commit 332a723, at `THREADS=4`, it passed
 all 12 steps (1,017 s of steps).
 
@@ -212,8 +214,7 @@ earlier runs at the counts that the run table gives.
   checks `lrx_ready` there, with resets that start unknown and fall before
   the first clock edge, and `make reset-x-fails` shows that check failing on
   a copy whose `lrx_ready` flop clears on `clk_link` only
-  (`tb/test_plan.rst`, section 2.3). `make reset-x` runs in `make signoff`,
-  not in CI.
+  (`tb/test_plan.rst`, section 2.3). Both run in CI.
 - Mutant survivors: every survivor at the top (2, 13, 105, 109), in the
   ingress and in the bank (28, 97, 99, 102, 103) has a written reason in
   `tb/test_plan.rst` (section 6). The top's 93 is now caught by the drain
