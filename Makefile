@@ -92,19 +92,19 @@ power-table:
 # step failed.
 
 signoff-rct_bank: bank-views
-	signoff run signoff/rct_bank.toml
+	signoff run signoff/rct_bank.toml -j $(THREADS)
 
 signoff-rct_ingress: ingress-views
-	signoff run signoff/rct_ingress.toml
+	signoff run signoff/rct_ingress.toml -j $(THREADS)
 
 signoff-rct_bank_eco: bank-eco
-	signoff run signoff/rct_bank_eco.toml
+	signoff run signoff/rct_bank_eco.toml -j $(THREADS)
 
 signoff-rct_ingress_eco: ingress-eco
-	signoff run signoff/rct_ingress_eco.toml
+	signoff run signoff/rct_ingress_eco.toml -j $(THREADS)
 
 signoff-rct_top: top-eco-final
-	signoff run signoff/rct_top.toml
+	signoff run signoff/rct_top.toml -j $(THREADS)
 
 # The top's drop with each partition's SRAMs at the specification's power
 # (2 mW a 128x64 and 1.2 mW a 64x64 instance), which sign-off's macro_mw
