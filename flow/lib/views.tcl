@@ -16,33 +16,26 @@ if {[info exists ::env(VIEWS_SOURCE)] && $::env(VIEWS_SOURCE) ne ""} {
   set source_build $::env(VIEWS_SOURCE)
 }
 
-# The model would count the clock ports' driving cell into every arc, and
-# the published latency too: the constraints set one on [all_inputs], and
-# set_drive 0 afterwards leaves it in place (on R15e's bank, 170.6 ps to
-# drain_data[92] either way, 151.8 ps with a BUFx24 instead, against 141.1
-# ps behind the top's trunk in flat timing). The constraints are therefore
-# read with set_driving_cell applied to the other inputs only.
+# The model counts an input's driving cell into every arc from that input,
+# while the top times its own driver of the pin as well. On the clock port
+# it moved the published latency (on R15e's bank, 170.6 ps to
+# drain_data[92] with the constraints' BUFx4, 151.8 ps with a BUFx24,
+# against 141.1 ps behind the top's trunk in flat timing); on the data
+# inputs it shortened the hold checks and lengthened the setup checks: at
+# FF, the bank's hold checks read 2.1 to 11.3 ps short (ret_in_data[102])
+# and the ingress's 2.0 to 4.1 ps short, against views written without it.
+# The constraints are therefore read here with no driving cell on any port
+# (set_drive, which would do the same, stops the views).
 rename set_driving_cell views_set_driving_cell
-set ::views_undriven_clock_ports {}
+rename set_drive views_set_drive
+set ::views_undriven_ports {}
 proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  if {![llength $clock_ports]} {
-    error "views: set_driving_cell before any clock is created"
-  }
-  set kept {}
   foreach port [lindex $args end] {
-    if {[get_full_name $port] in $clock_ports} {
-      lappend ::views_undriven_clock_ports [get_full_name $port]
-    } else {
-      lappend kept $port
-    }
+    lappend ::views_undriven_ports [get_full_name $port]
   }
-  views_set_driving_cell {*}[lrange $args 0 end-1] $kept
+}
+proc set_drive {args} {
+  error "views: set_drive in the constraints, which the model would count into every arc"
 }
 
 read_timing_views $corner
@@ -54,18 +47,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $source_build/6_final.spef
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-foreach port [lsort -unique $clock_ports] {
-  if {$port ni $::views_undriven_clock_ports} {
-    error "views: clock port $port kept a driving cell"
-  }
-}
-puts "views: no driving cell on [lsort -unique $::views_undriven_clock_ports]"
+puts "views: no driving cell on any input ([llength [lsort -unique $::views_undriven_ports]] named by the constraints' set_driving_cell)"
 report_clock_latency -digits 1 > $build/reports/views_latency_$corner.rpt
 
 # Port-to-register latency that the top balances against: earliest, mean
