@@ -667,9 +667,15 @@ The partitions' constraints give every input a BUFx4 driving cell, which the
 views' session once left on the clock ports (``set_drive 0`` does not
 remove it). It added 19 to 29 ps to the published latency and to every arc
 of the timing models, so that the top read the hold of bank outputs 20 ps
-or more better than the flat timing did (run R17). The views now read the
+or more better than the flat timing did (run R17). The views then read the
 constraints with the driving cell applied to the other inputs only
-(``flow/lib/views.tcl``, ``runs/2026-12-26-r17e-r19.rst``).
+(``flow/lib/views.tcl``, ``runs/2026-12-26-r17e-r19.rst``). On those
+inputs it still entered every arc: at FF, the bank's hold checks read 2.1
+to 11.3 ps short (``ret_in_data[102]`` the most) and the ingress's 2.0 to
+4.1 ps short, and the setup checks as much too long, against views written
+on the same databases without it; the output arcs and the published
+latency were the same. From 2dd895f the views carry no driving cell on any
+input (``runs/2026-12-27-r22.rst``, section 2).
 
 The builder's tree at the top did not meet the plan: it delayed every core
 sink to about 900 ps and put the ``clk_csr`` registers 635 ps after the

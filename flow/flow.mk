@@ -348,8 +348,9 @@ top-eco-trim: top-eco-route
 # u_egress.entry[4714]/SI at 323.1 ps against 320 ps) and hold, and a
 # detailed route of what changed that must end without faults. The hold
 # repair keeps 40 ps of setup slack where it puts buffers, because the new
-# cells' nets have no parasitics in the session. This is the top's layout
-# of record.
+# cells' nets have no parasitics in the session; on R21c's trim the round
+# wrote the same database without it (run R21d), so R21's setup miss went
+# with the new reading of the budgets. This is the top's layout of record.
 TOP_ECO_FINAL := build/rct_top_final
 TOP_ECO_FINAL_REPAIRS := design hold
 TOP_ECO_FINAL_SETUP_MARGIN := 40

@@ -184,9 +184,15 @@ earlier runs at the counts that the run table gives.
   tap spread 176.7 ps). The partitions' sink ranges do lie in one 63.0 ps
   window and the station registers within 18.0 ps.
 - The final round's hold repair keeps 40 ps of setup slack; the value was
-  set once, not tuned. Whether the new reading of the port budgets or that
-  margin kept R21's setup miss away is not separated (R21b, with the margin
-  alone, was stopped before its sign-off).
+  set once, not tuned. Run without it on R21c's trim (R21d), the round wrote
+  R21c's database byte for byte, so the new reading of the port budgets on
+  the trimmed tree, not the margin, kept R21's setup miss away
+  (`runs/2026-12-27-r22.rst`, section 1).
+- The bank's layout before its functional ECO misses setup by 0.3 ps at SS
+  (R15; `make signoff-rct_bank` at 2dd895f gives the same), which the ECO's
+  sizes repair (+9.9 ps, R15e). Its row in `signoff/pending` keeps that
+  run open rather than failed; the key also covers `rct_bank-eco`, whose
+  run passes under it.
 - The flat runs before 85d9acb read every net through a partition port
   without wire (`runs/2026-12-26-r20.rst`, section 1); their skew,
   insertion and hold figures (R14h to R19h) were optimistic for the banks'
