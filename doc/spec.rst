@@ -672,9 +672,9 @@ constraints with the driving cell applied to the other inputs only
 (``flow/lib/views.tcl``, ``runs/2026-12-26-r17e-r19.rst``). On those
 inputs it still entered every arc: at FF, the bank's hold checks read 2.1
 to 11.3 ps short (``ret_in_data[102]`` the most) and the ingress's 2.0 to
-4.1 ps short, and the setup checks as much too long, against views written
-on the same databases without it; the output arcs and the published
-latency were the same. From 2dd895f the views carry no driving cell on any
+4.1 ps short (4.4 to 29.2 ps and 4.4 to 9.3 ps at SS), and the setup
+checks as much too long, against views written on the same databases
+without it; the output arcs and the published latency were the same. From 2dd895f the views carry no driving cell on any
 input (``runs/2026-12-27-r22.rst``, section 2).
 
 The builder's tree at the top did not meet the plan: it delayed every core

@@ -79,6 +79,12 @@ R16x    f52cdd3     rct_ingress  views (ECO)          --         --           --
 R21     4c49f1c     rct_top      sign-off (ECO)       -18.5      -28.0        +14.5      --        --     trim, slew and hold on R20w's extraction in one session: insertion 593.7 ps flat, slew met, but setup -18.5 ps on eg_tready (port budgets read 22 ps early after the trim); sign-off stopped before drc (record R21)
 R21b    c9716d2     rct_top      ECO, routing         --         --           --         --        --     R21 with a 40 ps setup margin in the hold repair: the same 94 hold buffers; stopped in its route
 R21c    ba63eb4     rct_top      sign-off (ECO)       +66.9      0            +14.3      --        0      the trim alone, then slew and hold in a new session: SIGNOFF OPEN, 29 passed, ``ir`` open; flat insertion 593.7 ps, skew 66.4 ps; the top of record (record R21)
+R21d    ba63eb4     rct_top      ECO, routing         --         --           --         --        --     R21c's final round without the setup margin, on R21c's trim: the same 94 cells, R21c's database and netlist byte for byte (record R22)
+R22a    e94a502     rct_top      detailed route       --         --           --         --        --     the top by ``make`` after R15x and R16x, with the partitions' ECO rounds again: every database from floorplan to global route R19's and R20's byte for byte; stopped when the views changed (record R22)
+R15y    2dd895f     rct_bank     sign-off             -0.3       -0.3         +7.0       0         0      ``make signoff-rct_bank`` on R15x: SIGNOFF FAIL, 27 passed, as R15; ``signoff-rct_bank_eco``: SIGNOFF PASS, 29 passed, +9.9 ps (record R22)
+R16y    2dd895f     rct_ingress  sign-off             +19.1      0            +6.7       0         0      ``make signoff-rct_ingress`` on R16x: SIGNOFF PASS, 28 passed; ``signoff-rct_ingress_eco``: SIGNOFF PASS, 29 passed (record R22)
+R21v    e9839f0     rct_top      sign-off (ECO)       +66.9      0            +12.2      --        0      R21c's layout with the partitions' views of 2dd895f (no driving cell on any input): SIGNOFF OPEN, 29 passed, ``ir`` open; hold at FF +12.2 ps into ``u_ingress/lrx_data[200]``; the top of record (record R22)
+R22     2dd895f     rct_top      ECO, routing         -10.9      -30.4        -65.4      --        --     the top by ``make`` with the corrected views: a new layout, routed with 0 violations (the flow's own report, before its ECO; the misses are ``csr_`` paths of the forwarded clock); its ECO rounds still running when recorded (record R22)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -137,7 +143,14 @@ checkout of f2fbbef (``runs/2026-12-27-r20u-r20w.rst``). R21, R21b and
 R21c ran by the stage commands of ``make top-eco-final`` and ``make
 top-eco-trim`` of the named commits at 8 threads, in checkouts of their own
 on R20w and the partition copies of R20; R16x ran by ``make ingress-views``
-in the checkout of R15x, brought to f52cdd3 (``runs/2026-12-27-r21.rst``). C5 and T4 ran in sessions of
+in the checkout of R15x, brought to f52cdd3 (``runs/2026-12-27-r21.rst``).
+R21d ran by the stage command of ``make top-eco-final`` of ba63eb4 with
+``ECO_HOLD_SETUP_MARGIN`` empty, in R21c's checkout. R22a, R22, R15y and
+R16y ran by ``make`` in that checkout of R15x, brought to e94a502 and then
+to 2dd895f (R15y's repeat, which gave OPEN, at e9839f0); R21v ran by
+``signoff run`` of e9839f0 in a checkout of its own whose build held
+R21c's top and R22's partition views and ECO sign-off runs
+(``runs/2026-12-27-r22.rst``). C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.
@@ -145,4 +158,4 @@ of the landing commit, on the layouts that the named flow made.
 Short excerpts of the routed partitions' reports (worst paths, static drop,
 router markers) are in ``runs/excerpts/``; ``runs/signoff.csv`` holds the
 figures that ``signoff run --record`` wrote for the levels' runs of record
-(the top's rows from R21c).
+(the top's rows from R21v).

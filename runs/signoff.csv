@@ -69,7 +69,7 @@ rct_top,core_area_um2,61894.1
 rct_top,die_area_um2,62745.1
 rct_top,excepted_endpoints,10
 rct_top,exceptions,8
-rct_top,hold_slack_ns,0.014309
+rct_top,hold_slack_ns,0.012212
 rct_top,max_delays_ns,1.111
 rct_top,period_ns,1.111
 rct_top,power_mw,283.598

@@ -34,12 +34,13 @@ channel.*
 partitions of record are the bank R15 with its ECO R15e and the ingress
 R16 with its ECO R16e, built by `make` in a clean clone: `rct_bank-eco`
 and `rct_ingress-eco` give SIGNOFF PASS (28 checks each). The top of
-record is R21c (`runs/2026-12-27-r21.rst`): SIGNOFF OPEN, 29 checks
-passed, and only `ir` open under its pending row (3.53% on VDD and 3.35%
-on VSS against 2.5%; sign-off counts each SRAM at its Liberty power plus
-the limits' 2 mW, and with the SRAMs at the specification's figures alone
-the top drops 1.35% and 1.53%, `make ir-sram`). The RTL is frozen at
-commit bcdb1ed.
+record is R21c (`runs/2026-12-27-r21.rst`), judged again as R21v with the
+partitions' views of 2dd895f, which carry no driving cell on any input
+(`runs/2026-12-27-r22.rst`): SIGNOFF OPEN, 29 checks passed, and only
+`ir` open under its pending row (3.53% on VDD and 3.35% on VSS against
+2.5%; sign-off counts each SRAM at its Liberty power plus the limits' 2
+mW, and with the SRAMs at the specification's figures alone the top drops
+1.35% and 1.53%, `make ir-sram`). The RTL is frozen at commit bcdb1ed.
 
 The top's clock balance was closed on its routed extraction. R20 balances
 each trunk entry's latest sink by late arrivals; its ECO R20e read 601.5
@@ -71,9 +72,9 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Gate-level runs, top | every run | 24 of 24 | R21c |
 | Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14h |
 | Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14h |
-| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +66.9 ps | R15e, R16e, R21c |
-| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.7 ps / +14.3 ps (SS +32.8 ps) | R15e, R16e, R21c |
-| Shift-mode setup and hold, every level | 0 or more | met (top: +5,927.2 ps setup at SS, +32.8 ps hold at SS, +14.3 ps at FF) | R15e, R16e, R21c |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +66.9 ps | R15e, R16e, R21v |
+| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.7 ps / +12.2 ps (SS +32.8 ps; +14.3 ps with the views of 791fd46, R21c) | R15e, R16e, R21v |
+| Shift-mode setup and hold, every level | 0 or more | met (top: +5,927.2 ps setup at SS, +32.8 ps hold at SS, +12.2 ps at FF) | R15e, R16e, R21v |
 | Utilization, bank / ingress (routed) | at least 52% / 55% | 53.14% / 61.08% | `make metrics` on R15e, R16e |
 | Hold-buffer area, bank / ingress / top / total | under 10% | 5.63% / 7.44% / 6.71% / 6.43% | `make metrics` on R15e, R16e, R21c |
 | SLVT share, bank / ingress / top / total | at most 32% | 4.88% / 2.75% / 3.59% / 4.01% | `make metrics` on R15e, R16e, R21c |
@@ -91,7 +92,7 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.7 ps at SS, +6.7 ps at FF | `make flat` on R21c, R15e, R16e |
 | Flat `clk_core` skew, every core sink | 100 ps | 66.4 ps at SS, 59.6 ps at FF | `make flat` on R21c, R15e, R16e |
 | Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 593.7 / 584.2 ps at SS, 370.2 / 339.8 ps at FF (R20e 601.5 ps, R20w 595.5 ps at SS) | `make flat` on R21c, R15e, R16e |
-| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS; `rct_top` R21c: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R21c |
+| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS (again by `make` at 2dd895f, R15y, R16y); `rct_top` R21v: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R21v |
 | `clk_csr` against the core mean | within 50 ps | mean 581.5 against 561.8 ps at SS, 337.4 against 344.0 ps at FF (late arrivals, flat) | `make flat` on R21c |
 | Power, workload | -- | 283.6 mW at TT (banks 64.67 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R19h; `make ir-sram` on R14h |
 
@@ -254,6 +255,11 @@ earlier runs at the counts that the run table gives.
   stages, its ECO and its views came out as R16's and R16e's, apart from
   the GDS and SPEF dates and the register file's status in the ECO's DEF
   (`runs/2026-12-27-r21.rst`, section 4). The top's rounds R20u to R21c
-  ran by stage commands on copies, as R19 and R20 did, and `make` has not
-  built the top from a clean checkout. `FLOW_DRY_RUN=1 make TARGET` names
-  the stages that a run would redo.
+  ran by stage commands on copies, as R19 and R20 did. In the checkout of
+  R15x and R16x, `make top-eco-final` at e94a502 (R22a) wrote the top's
+  databases from floorplan to global route as R19's and R20's, byte for
+  byte, and was stopped when the views changed; R22, the same target at
+  2dd895f with the corrected views, is a new layout whose rounds had
+  reached R22_STAGE when this was written (`runs/2026-12-27-r22.rst`,
+  section 5). `make` has not yet built the top to sign-off.
+  `FLOW_DRY_RUN=1 make TARGET` names the stages that a run would redo.
