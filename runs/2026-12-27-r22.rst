@@ -52,7 +52,11 @@ published latency files are the same. The top times its own driver of
 each partition pin, so the views read every hold check at a partition
 input 2 to 11 ps optimistic at FF (4 to 29 ps at SS), and every setup
 check as much pessimistic. 2dd895f writes the views with no driving cell on
-any input, and ``set_drive`` in the constraints now stops them. ``make
+any input, and ``set_drive`` in the constraints now stops them: with
+``set_drive 0 [get_ports {beat_in_acc_ctx[0]}]`` added to a copy of the
+bank's constraints, the FF views' run ended with ``views: set_drive in the
+constraints, which the model would count into every arc`` (exit 1) and
+wrote no view. ``make
 bank-views`` and ``make ingress-views`` at 2dd895f wrote the FF models that
 the scratch copy wrote, byte for byte.
 
@@ -107,23 +111,33 @@ changed (section 2).
 =====================================================
 
 R22 is the same ``make top-eco-final`` in the same checkout at 2dd895f,
-after ``make`` had written the views again (bank 85 s, ingress 199 s; the three corners
-each in an OpenROAD run of its own, as before). The top's stages from the
-floorplan then ran anew, since the views are inputs of each; the layout is
-a new one:
+after ``make`` had written the views again (bank 85 s, ingress 199 s; the
+three corners each in an OpenROAD run of its own, as before). The top's
+stages from the floorplan then ran anew, since the views are inputs of
+each; the layout is a new one:
 
 - Tree stage 1,079 s, three balance rounds (the last at 585.6 ps), 408 hold
   buffers in the shift stage's repair (R20: 416).
 - Detailed route 3,508 s, ending with 0 violations. The route stage's own
-  report: setup -10.9 ps at SS (R20: +37.0 ps), on ``csr_rready`` into the
-  ``csr_rdata`` registers, paths of the forwarded AXI4-Lite clock that the
-  flow's two-corner session times with mixed latencies; hold -65.4 ps at
-  FF (R20: -83.3 ps), the same class of path.
+  report: setup -10.9 ps at SS (R20: +37.0 ps), from ``csr_rready`` into
+  the ``csr_rdata`` registers; hold -65.4 ps at FF (R20: -83.3 ps), from
+  the ``clk_csr`` registers to the AXI4-Lite outputs. R20's worst paths
+  were of the same kind (``csr_araddr[2]`` to ``u_csr.read_word[0]``,
+  ``u_csr.running`` to ``csr_wready``); the ECO's hold repair leaves the
+  ``csr_`` ports out, and R21c's sign-off, after R20's rounds, met them. Why the
+  flow's report and sign-off differ on these paths was not examined here.
 - The ECO round (``build/rct_top_eco``) took out the 82 delay cells of the
   ``lrx_`` inputs, put in 766 hold buffers and 9 slew buffers (775 cells)
-  and routed 8,734 nets again.
+  and routed 8,734 nets again, ending with 0 faults and no net without
+  wire (the router's violations went from 8,619 after its first pass to 7
+  after its fifth and to 0 after its seventh; 5,504 s for the stage).
+- The hold round (``build/rct_top_eco2``, ``make top-eco-hold``) had
+  started when this record was written; the route, trim and final rounds
+  and the sign-off run had not run. ``make`` resumes them from the saved
+  stages, which rerun only where their inputs change.
 
-R22_LATER
+R22 has therefore not been judged by sign-off, and R21v stays the top of
+record.
 
 6. The partitions' sign-off runs by ``make``
 ============================================

@@ -84,7 +84,7 @@ R22a    e94a502     rct_top      detailed route       --         --           --
 R15y    2dd895f     rct_bank     sign-off             -0.3       -0.3         +7.0       0         0      ``make signoff-rct_bank`` on R15x: SIGNOFF FAIL, 27 passed, as R15; ``signoff-rct_bank_eco``: SIGNOFF PASS, 29 passed, +9.9 ps (record R22)
 R16y    2dd895f     rct_ingress  sign-off             +19.1      0            +6.7       0         0      ``make signoff-rct_ingress`` on R16x: SIGNOFF PASS, 28 passed; ``signoff-rct_ingress_eco``: SIGNOFF PASS, 29 passed (record R22)
 R21v    e9839f0     rct_top      sign-off (ECO)       +66.9      0            +12.2      --        0      R21c's layout with the partitions' views of 2dd895f (no driving cell on any input): SIGNOFF OPEN, 29 passed, ``ir`` open; hold at FF +12.2 ps into ``u_ingress/lrx_data[200]``; the top of record (record R22)
-R22     2dd895f     rct_top      ECO, routing         -10.9      -30.4        -65.4      --        --     the top by ``make`` with the corrected views: a new layout, routed with 0 violations (the flow's own report, before its ECO; the misses are ``csr_`` paths of the forwarded clock); its ECO rounds still running when recorded (record R22)
+R22     2dd895f     rct_top      ECO, routing         -10.9      -30.4        -65.4      --        --     the top by ``make`` with the corrected views: a new layout, routed with 0 violations (the flow's own report, before its ECO; the misses are ``csr_`` paths of the forwarded clock); its ECO round routed clean (0 faults, 5,504 s); the hold round was running when recorded, no sign-off yet (record R22)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named

@@ -69,7 +69,7 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 |---|---|---|---|
 | Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R13e, R14h |
 | Bench runs passing | 12 of 12 | 12 of 12 at every level | R12e, R13e, R14h |
-| Gate-level runs, top | every run | 24 of 24 | R21c |
+| Gate-level runs, top | every run | 24 of 24 | R21v |
 | Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14h |
 | Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14h |
 | Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +66.9 ps | R15e, R16e, R21v |
@@ -82,11 +82,11 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Trunk, clock pin to any tap / taps' spread | 250 ps / 30 ps | **528.8** / **176.7** ps at SS (partitions' ports 352.1 to 382.6 ps; the top's small taps up to 528.8 ps) | `make flat` on R21c |
 | Partitions' sink ranges, one window | 70 ps | 63.0 ps at SS, 59.6 ps at FF | `make flat` on R21c |
 | Station registers of neighbouring partitions | 30 ps | 18.0 ps at SS (ingress to bank 0), 15.1 ps at FF | `make flat` on R21c |
-| Clock-pin slew at TT | 60 ps | met at every level | R15e, R16e, R21c |
-| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R16e, R21c |
-| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% (R13e) / **3.53%** (VDD), **3.35%** (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R15e, R13e, R21c; `make ir-sram` on R14h |
-| DRC markers judged | 0 | 0 at every level | R15e, R16e, R21c |
-| LVS and routing | pass | pass at every level | R15e, R16e, R21c |
+| Clock-pin slew at TT | 60 ps | met at every level | R15e, R16e, R21v |
+| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R16e, R21v |
+| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% (R13e) / **3.53%** (VDD), **3.35%** (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R15e, R13e, R21v; `make ir-sram` on R14h |
+| DRC markers judged | 0 | 0 at every level | R15e, R16e, R21v |
+| LVS and routing | pass | pass at every level | R15e, R16e, R21v |
 | Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R15e, R16e, R21c |
 | Four-state reset simulation | no X | pass | `make reset-x` |
 | Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.7 ps at SS, +6.7 ps at FF | `make flat` on R21c, R15e, R16e |
@@ -260,6 +260,6 @@ earlier runs at the counts that the run table gives.
   databases from floorplan to global route as R19's and R20's, byte for
   byte, and was stopped when the views changed; R22, the same target at
   2dd895f with the corrected views, is a new layout whose rounds had
-  reached R22_STAGE when this was written (`runs/2026-12-27-r22.rst`,
+  reached its hold round when this was written (the ECO round routed clean, 0 faults) (`runs/2026-12-27-r22.rst`,
   section 5). `make` has not yet built the top to sign-off.
   `FLOW_DRY_RUN=1 make TARGET` names the stages that a run would redo.
