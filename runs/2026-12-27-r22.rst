@@ -4,9 +4,10 @@ Runs R21d, R21v and R22: the Final Round's Margin, the Views' Driving Cell
 
 R21c, the top of record, left two questions open: whether the final round's
 40 ps setup margin or its new reading of the port budgets kept R21's setup
-miss away, and whether the top's rounds come out of ``make``. A corrected
-note of the flow's pitfalls adds a third: a timing model written with a
-driving cell on the constraints' inputs counts that cell into its arcs.
+miss away, and whether the top's rounds come out of ``make``. ``signoff
+help closing`` (its ASAP7 notes at size) adds a third: a timing model
+written with a driving cell on the constraints' inputs counts that cell
+into its arcs.
 All runs below ran at 8 threads (the partitions' sign-off runs at
 ``-j 4``), each in a checkout of its own.
 
