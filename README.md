@@ -111,8 +111,8 @@ bank's flow through global placement with the floorplan and scan-plan check,
 `signoff run --early` at every level, the routing-fault parser check, and
 the four-state reset simulation with its failing copies (`make reset-x`,
 `make reset-x-fails`). `.ci/run` installs what it needs and
-calls it. From a clean clone of commit e94a502, at `THREADS=4`, it passed
-all 14 steps (1,116 s of steps).
+calls it. From a clean clone of commit e98582e, at `THREADS=4`, it passed
+all 14 steps (1,214 s of steps).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
