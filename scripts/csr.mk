@@ -1,0 +1,44 @@
+# -----------------------------------------------------------------------------
+# csr.mk : the AXI4-Lite ports' timing read with two corners and with one
+# -----------------------------------------------------------------------------
+# A diagnostic, not a check: scripts/csr_corners.tcl reads one routed stage
+# of the top in four single-threaded sessions, the flow's (SS and FF loaded
+# together, scan_en free), the same corners in sign-off's func mode, and
+# each corner alone in func mode, as sign-off reads them. Each session
+# fails where it finds no csr_ port or no path in a report it parses.
+
+.PHONY: csr-corners csr-corners-fails
+
+CSR_BUILD   ?= build/rct_top
+CSR_STAGE   ?= 6_final
+CSR_OUT     ?= build/csr
+CSR_TIMEOUT ?= 1800
+CSR_READINGS := ss,ff:flow ss,ff:func ss:func ff:func
+
+# $(1) corners, $(2) mode, $(3) log
+csr_session = FLOW_LEVEL=rct_top FLOW_BUILD=$(CURDIR)/$(CSR_BUILD) CSR_STAGE=$(CSR_STAGE) \
+  CSR_CORNERS=$(1) CSR_MODE=$(2) timeout $(CSR_TIMEOUT) \
+  openroad -no_init -no_splash -exit -threads 1 scripts/csr_corners.tcl > $(3) 2>&1
+
+csr-corners:
+	@test -s $(CSR_BUILD)/$(CSR_STAGE).odb || { echo "csr-corners: no $(CSR_BUILD)/$(CSR_STAGE).odb"; exit 1; }
+	@mkdir -p $(CSR_OUT)
+	@echo $(CSR_READINGS) | tr ' ' '\n' | tr ':' ' ' \
+	  | xargs -P 4 -L 1 sh -c '$(call csr_session,$$0,$$1,$(CSR_OUT)/$$(echo $$0 | tr , _)_$$1.log)'; \
+	  status=$$?; \
+	  for reading in $(CSR_READINGS); do \
+	    log=$(CSR_OUT)/$$(echo $${reading%:*} | tr , _)_$${reading#*:}.log; \
+	    grep '^csr ' $$log | grep -v 'worst hold path' || echo "csr $$reading INCOMPLETE ($$log)"; \
+	    grep -q "^csr $${reading%:*} $${reading#*:} at [a-z]*: hold out" $$log \
+	      || echo "csr $$reading INCOMPLETE ($$log)"; \
+	  done | tee $(CSR_OUT)/summary.txt; \
+	  ! grep -q INCOMPLETE $(CSR_OUT)/summary.txt && [ $$status -eq 0 ]
+
+# A mode that the script does not know must stop it
+csr-corners-fails:
+	@mkdir -p $(CSR_OUT)/fails
+	@if $(call csr_session,ff,capture,$(CSR_OUT)/fails/ff_capture.log); then \
+	  echo "csr-corners-fails: the script ran in an unknown mode"; exit 1; fi
+	@grep -q 'CSR_MODE must be func or flow' $(CSR_OUT)/fails/ff_capture.log \
+	  || { tail -n 5 $(CSR_OUT)/fails/ff_capture.log; echo "csr-corners-fails: the script failed for another reason"; exit 1; }
+	@echo "csr-corners-fails: PASS (an unknown mode was refused)"
