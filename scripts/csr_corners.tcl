@@ -31,10 +31,23 @@ set spef $build/$stage.spef
 if {[info exists ::env(CSR_SPEF)] && $::env(CSR_SPEF) ne ""} {
   set spef $::env(CSR_SPEF)
 }
-if {$spef ne "none"} {
+# CSR_SPEF_READ: corner (the default) reads it for each corner, as the ECO
+# stages do; once reads it a single time without -corner, as the route
+# stage's final report does
+set spef_read corner
+if {[info exists ::env(CSR_SPEF_READ)] && $::env(CSR_SPEF_READ) ne ""} {
+  set spef_read $::env(CSR_SPEF_READ)
+}
+if {$spef eq "none"} {
+} elseif {$spef_read eq "corner"} {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+} elseif {$spef_read eq "once"} {
+  read_spef $spef
+  append label " spef-once"
+} else {
+  error "csr_corners: CSR_SPEF_READ must be corner or once, not $spef_read"
 }
 
 set csr_inputs  [get_ports {csr_aw* csr_w* csr_b* csr_ar* csr_r*} -filter "direction == input"]
