@@ -41,6 +41,13 @@ partitions' views of 2dd895f, which carry no driving cell on any input
 2.5%; sign-off counts each SRAM at its Liberty power plus the limits' 2
 mW, and with the SRAMs at the specification's figures alone the top drops
 1.35% and 1.53%, `make ir-sram`). The RTL is frozen at commit bcdb1ed.
+On a replaced machine with an empty `build/`, `make` at b29cc51 wrote the
+bank's ECO database, netlist and timing models as the machine before it
+had, byte for byte, and the four partition sign-off runs gave the verdicts
+above again (R24, `runs/2026-12-27-r23-r24.rst`). A clean `make signoff`
+takes about 10 hours at the pinned thread counts, most of it in the top's
+six routed rounds, and no session so far has run it to its end (R22, R23
+and R24 were each cut before the top's final round).
 
 The top's clock balance was closed on its routed extraction. R20 balances
 each trunk entry's latest sink by late arrivals; its ECO R20e read 601.5
@@ -92,7 +99,7 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.7 ps at SS, +6.7 ps at FF | `make flat` on R21c, R15e, R16e |
 | Flat `clk_core` skew, every core sink | 100 ps | 66.4 ps at SS, 59.6 ps at FF | `make flat` on R21c, R15e, R16e |
 | Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 593.7 / 584.2 ps at SS, 370.2 / 339.8 ps at FF (R20e 601.5 ps, R20w 595.5 ps at SS) | `make flat` on R21c, R15e, R16e |
-| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS (again by `make` at 2dd895f, R15y, R16y); `rct_top` R21v: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R21v |
+| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS (again by `make` at 2dd895f, R15y, R16y, and at b29cc51 on a replaced machine, R24); `rct_top` R21v: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R21v |
 | `clk_csr` against the core mean | within 50 ps | mean 581.5 against 561.8 ps at SS, 337.4 against 344.0 ps at FF (late arrivals, flat) | `make flat` on R21c |
 | Power, workload | -- | 283.6 mW at TT (banks 64.67 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R19h; `make ir-sram` on R14h |
 
@@ -111,8 +118,8 @@ bank's flow through global placement with the floorplan and scan-plan check,
 `signoff run --early` at every level, the routing-fault parser check, and
 the four-state reset simulation with its failing copies (`make reset-x`,
 `make reset-x-fails`). `.ci/run` installs what it needs and
-calls it. From a clean clone of commit e98582e, at `THREADS=4`, it passed
-all 14 steps (1,214 s of steps).
+calls it. From a clean clone of commit cda4066, at `THREADS=4`, it passed
+all 14 steps (1,153 s of steps, 19 min 14 s in all).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
@@ -143,6 +150,7 @@ Other targets:
 | `make bank-views`, `ingress-views` | Partition views: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, latency |
 | `make bank-eco`, `ingress-eco`, `top-eco`, `top-eco-hold`, `top-eco-route`, `top-eco-trim`, `top-eco-final` | Repair on the routed database in a folder of its own (bank: functional setup and hold; ingress: hold; top: the `lrx_` delay cells out, hold again, far clock pins and slew, then a round on the routed ECO that takes a trunk pad out wherever a top tap's latest register comes after 593 ps, and repairs hold; `top-eco-route`, which routes that placement anew by the route stages; `top-eco-trim`, the trim again on that route's extraction; and `top-eco-final`, slew and hold in a new session, the top's layout of record) |
 | `make trunk-estimates`, `trunk-means` | Each trunk entry's latest sink in a flat run's clock report against the balance's estimate on the tree stage (`trunk-estimates` makes those estimates again by the present measure): the corrections that `flow/rct_top/clock.tcl` gives the balance (`trunk-means-fails`: a cut report must stop it) |
+| `make csr-corners` | The AXI4-Lite ports' worst setup and hold on a routed top stage (`CSR_STAGE`, default `6_final`) read five ways: as the route stage's report reads them (SS and FF in one session, the SPEF read once), with the SPEF read for each corner, in `func` mode, and each corner alone as sign-off reads them (diagnostic; `csr-corners-fails`: an unknown mode must stop it) |
 | `make ir-sram` | The top's power and drop checks of `signoff` with each partition's SRAMs at the specification's figures (diagnostic) |
 | `make handoff` | Hand-off views of every level under `build/handoff` (not final) |
 | `make bank-lanes2-synth` | Bank synthesis at `LANES = 2`, for the cell count |
@@ -228,6 +236,17 @@ earlier runs at the counts that the run table gives.
   under sustained load (section 3.2) and the bank's 23 by a carry near the
   top exponent (section 3.3, bank 29 of 30). The partitions' sign-off runs
   of this session used the bench before the carry case.
+- The route stage's and the ECO stages' sessions load SS and FF together,
+  and there the divided clock `clk_csr` and the forwarded `csr_aclk` take
+  the other corner's delays: on R24's routed top the `csr_` ports read
+  -7.5 ps of setup at SS and -51.0 ps of hold at FF in such a session, and
+  +186.6 ps and +216.5 ps with one corner loaded, as sign-off loads them
+  (`make csr-corners`, `runs/2026-12-27-r23-r24.rst`, section 4). The ECO
+  leaves those ports' hold to sign-off; how many hold buffers the same
+  mixing adds on other paths into `clk_csr` registers was not counted. The
+  route stage's final report also reads the SPEF once, without a corner,
+  which takes 3.4 ps of setup and 14.4 ps of hold off those paths; sign-off
+  and the ECO stages read it for each corner.
 - Design review rows B5 and B6 (counter-only and link-reset corner cases).
 - DRT-1231 (a pin without access point) in the ECO's detailed route, on
   pins with no new cell near them: twice in the ingress's ECO, once in the
@@ -261,5 +280,13 @@ earlier runs at the counts that the run table gives.
   byte, and was stopped when the views changed; R22, the same target at
   2dd895f with the corrected views, is a new layout whose rounds had
   reached its hold round when this was written (the ECO round routed clean, 0 faults) (`runs/2026-12-27-r22.rst`,
-  section 5). `make` has not yet built the top to sign-off.
+  section 5). R23 and R24 ran `make` at b29cc51 on two replaced
+  machines, each starting with no build: the partitions, their ECO rounds,
+  views and four sign-off runs came out as before (R24: the bank's ECO
+  database, netlist and models byte for byte R23's; the verdicts those of
+  R15e, R15, R16e and R16), and the top's first route reproduced R22's
+  report; R23 was cut in the top's tree stage and R24 in its ECO rounds
+  (`runs/2026-12-27-r23-r24.rst`). `make` has not yet built the top to
+  sign-off: a clean `make signoff` takes about 10 hours, more than a
+  session.
   `FLOW_DRY_RUN=1 make TARGET` names the stages that a run would redo.
