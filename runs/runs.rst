@@ -85,6 +85,10 @@ R15y    2dd895f     rct_bank     sign-off             -0.3       -0.3         +7
 R16y    2dd895f     rct_ingress  sign-off             +19.1      0            +6.7       0         0      ``make signoff-rct_ingress`` on R16x: SIGNOFF PASS, 28 passed; ``signoff-rct_ingress_eco``: SIGNOFF PASS, 29 passed (record R22)
 R21v    e9839f0     rct_top      sign-off (ECO)       +66.9      0            +12.2      --        0      R21c's layout with the partitions' views of 2dd895f (no driving cell on any input): SIGNOFF OPEN, 29 passed, ``ir`` open; hold at FF +12.2 ps into ``u_ingress/lrx_data[200]``; the top of record (record R22)
 R22     2dd895f     rct_top      ECO, routing         -10.9      -30.4        -65.4      --        --     the top by ``make`` with the corrected views: a new layout, routed with 0 violations (the flow's own report, before its ECO; the misses are ``csr_`` paths of the forwarded clock); its ECO round routed clean (0 faults, 5,504 s); the hold round was running when recorded, no sign-off yet (record R22)
+R23     b29cc51     all          partitions, ECO      --         --           --         --        --     every level by ``make`` on a replaced machine with no build: both partitions, their ECO rounds and views (bank ECO 0 cells, 0 faults); the top cut in its tree stage and the sign-off runs in ``macros`` when the machine went (record R23-R24)
+R24     b29cc51     rct_bank     sign-off (ECO)       +9.9       0            +7.0       --        0      the same on the next replaced machine: the bank's ECO database, netlist and FF, SS and TT models R23's byte for byte; ``rct_bank-eco`` SIGNOFF PASS (29), ``rct_bank`` SIGNOFF OPEN (27, ``slack`` -0.3 ps under its row) (record R23-R24)
+R24     b29cc51     rct_ingress  sign-off (ECO)       +19.1      0            +6.7       --        0      ``rct_ingress-eco`` SIGNOFF PASS (29), ``rct_ingress`` SIGNOFF PASS (28), as R16e and R16 (record R23-R24)
+R24     b29cc51     rct_top      ECO, routing         -10.9      -30.4        -65.4      --        --     the top by ``make`` after R24's partitions: detailed route 0 violations, the route report R22's; ``make csr-corners`` on it: the ``csr_`` misses are the two-corner session's (+186.6 ps setup at SS, +216.5 ps hold at FF with one corner loaded); ECO rounds running when recorded, no sign-off (record R23-R24)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -150,7 +154,10 @@ R16y ran by ``make`` in that checkout of R15x, brought to e94a502 and then
 to 2dd895f (R15y's repeat, which gave OPEN, at e9839f0); R21v ran by
 ``signoff run`` of e9839f0 in a checkout of its own whose build held
 R21c's top and R22's partition views and ECO sign-off runs
-(``runs/2026-12-27-r22.rst``). C5 and T4 ran in sessions of
+(``runs/2026-12-27-r22.rst``). R23 and R24 ran by ``make`` in clean
+clones of b29cc51 on two machines in turn, each with an empty ``build/``,
+at the pinned counts, the partitions' sign-off runs at ``-j 3`` beside the
+top (``runs/2026-12-27-r23-r24.rst``). C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.
