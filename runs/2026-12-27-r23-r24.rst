@@ -134,7 +134,14 @@ loads one corner at a time, reads the single-corner rows. The ``csr_``
 misses of the flow's reports are therefore not in the layout, and the
 ECO is right to leave those ports' hold to sign-off. The same mixing can
 add hold buffers on other paths that ``clk_csr`` registers capture, which
-the ECO does repair: that count was not taken. ``make csr-corners-fails``
+the ECO does repair. A scratch script read the 435 data pins of the
+``clk_csr`` registers on the same stage at FF in ``func`` mode, with the
+``csr_`` ports' hold set false as the ECO sets it: with both corners
+loaded, 4 of them come within the ECO's 15 ps hold margin (1 under 0,
+worst -1.5 ps); with FF alone, none does. The ECO's session could
+therefore add buffers ahead of at most those 4 pins that sign-off would
+not ask for; which cells it put there was not traced. The script was a
+one-off reading and is not in the repository. ``make csr-corners-fails``
 shows the script stopping on an unknown mode; each session also stops on a
 report it cannot parse (seen on the placed stage, before the parser
 accepted the cell name that ``-format end`` prints after each pin).

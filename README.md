@@ -242,8 +242,10 @@ earlier runs at the counts that the run table gives.
   -7.5 ps of setup at SS and -51.0 ps of hold at FF in such a session, and
   +186.6 ps and +216.5 ps with one corner loaded, as sign-off loads them
   (`make csr-corners`, `runs/2026-12-27-r23-r24.rst`, section 4). The ECO
-  leaves those ports' hold to sign-off; how many hold buffers the same
-  mixing adds on other paths into `clk_csr` registers was not counted. The
+  leaves those ports' hold to sign-off; on other paths the same mixing
+  puts 4 of the 435 `clk_csr` register inputs within the ECO's 15 ps hold
+  margin (worst -1.5 ps) where FF alone puts none, so the ECO may add a
+  few buffers there that sign-off would not ask for. The
   route stage's final report also reads the SPEF once, without a corner,
   which takes 3.4 ps of setup and 14.4 ps of hold off those paths; sign-off
   and the ECO stages read it for each corner.
