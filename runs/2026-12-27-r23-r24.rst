@@ -79,9 +79,15 @@ top ran ``make top-eco-final THREADS=8`` from 23:29:
   (TNS -30.4 ps), hold -65.4 ps at FF, both on ``csr_`` paths (section 4).
   SHA-256 of ``rct_top/6_final.odb``: ``9af0f3e8707321ef...``; R22's was
   not taken, so only the report shows the two routes agree.
-- The ECO round (``build/rct_top_eco``) started at 00:58. What it and the
-  later rounds gave is in the run table, where they ended before this
-  record landed; the top's sign-off run did not run in this session.
+- The ECO round (``build/rct_top_eco``, 00:58 to 02:20) took out the
+  ``lrx_`` inputs' delay cells and put in 775 cells, as R22's did; 8,734
+  nets lost their wires, and the detailed route's violations went 8,619,
+  882, 657, 13, 7, 7, 0 over its seven iterations, ending with 0 faults and
+  no net without wire (4,494 s for the stage, R22 5,504 s). SHA-256 of its
+  ``6_final.odb``: ``5aa23a1eb985b9e9...``.
+- The hold round (``build/rct_top_eco2``) started at 02:20; the route,
+  trim and final rounds and the top's sign-off run did not run in this
+  session. R21v stays the top of record.
 
 4. The ``csr_`` ports with two corners and with one
 ===================================================
