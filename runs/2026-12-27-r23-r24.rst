@@ -85,9 +85,18 @@ top ran ``make top-eco-final THREADS=8`` from 23:29:
   882, 657, 13, 7, 7, 0 over its seven iterations, ending with 0 faults and
   no net without wire (4,494 s for the stage, R22 5,504 s). SHA-256 of its
   ``6_final.odb``: ``5aa23a1eb985b9e9...``.
-- The hold round (``build/rct_top_eco2``) started at 02:20; the route,
-  trim and final rounds and the top's sign-off run did not run in this
-  session. R21v stays the top of record.
+- The hold round (``build/rct_top_eco2``, 02:20 to 03:20, 3,593 s) took
+  one trunk pad out above each of two taps whose latest register came
+  after 593 ps (``at_trunk_west_net_0`` 595.3 to 575.0 ps,
+  ``at_trunk_east_net_2`` 599.0 to 578.0 ps; the other nine entries, 581.3
+  to 590.2 ps, kept theirs), put in 52 cells in all with its hold repair,
+  and routed 1,474 nets again: violations 4,295, 388, 214, 0, ending with
+  0 faults and no net without wire (R20u's hold round had left 256).
+- The route round (``build/rct_top_eco3``) then took the wires off 21,090
+  nets and routed the placement anew; its global route took 150 s, and its
+  detailed route was running when this record landed. The trim and final
+  rounds and the top's sign-off run did not run in this session. R21v
+  stays the top of record.
 
 4. The ``csr_`` ports with two corners and with one
 ===================================================
@@ -157,8 +166,8 @@ accepted the cell name that ``-format end`` prints after each pin).
 
 From an empty ``build/`` at the pinned counts: the partitions about 1 h
 45 min side by side; the top's stages to its first detailed route about
-1 h 30 min, its ECO round about 1 h 30 min (R22: 5,504 s), the hold round
-about 1 h 5 min, the route round about 1 h 10 min, the trim round about 55
+1 h 30 min (R24), its ECO round 1 h 15 min to 1 h 30 min (R24 4,494 s, R22
+5,504 s), the hold round about 1 h (R24 3,593 s), the route round about 1 h 10 min, the trim round about 55
 min (R21c) and the final round about 1 h 5 min; then the top's sign-off run
 (about 40 min) and the own checks. That is about 10 hours, more than one
 session of this workplace, whose machine can be replaced in between: R22,

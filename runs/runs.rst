@@ -88,7 +88,7 @@ R22     2dd895f     rct_top      ECO, routing         -10.9      -30.4        -6
 R23     b29cc51     all          partitions, ECO      --         --           --         --        --     every level by ``make`` on a replaced machine with no build: both partitions, their ECO rounds and views (bank ECO 0 cells, 0 faults); the top cut in its tree stage and the sign-off runs in ``macros`` when the machine went (record R23-R24)
 R24     b29cc51     rct_bank     sign-off (ECO)       +9.9       0            +7.0       --        0      the same on the next replaced machine: the bank's ECO database, netlist and FF, SS and TT models R23's byte for byte; ``rct_bank-eco`` SIGNOFF PASS (29), ``rct_bank`` SIGNOFF OPEN (27, ``slack`` -0.3 ps under its row) (record R23-R24)
 R24     b29cc51     rct_ingress  sign-off (ECO)       +19.1      0            +6.7       --        0      ``rct_ingress-eco`` SIGNOFF PASS (29), ``rct_ingress`` SIGNOFF PASS (28), as R16e and R16 (record R23-R24)
-R24     b29cc51     rct_top      ECO, routing         -10.9      -30.4        -65.4      --        --     the top by ``make`` after R24's partitions: detailed route 0 violations, the route report R22's; ``make csr-corners`` on it: the ``csr_`` misses are the two-corner session's (+186.6 ps setup at SS, +216.5 ps hold at FF with one corner loaded); its ECO round as R22's (775 cells, 0 faults, 4,494 s); cut in the hold round, no sign-off (record R23-R24)
+R24     b29cc51     rct_top      ECO, routing         -10.9      -30.4        -65.4      --        --     the top by ``make`` after R24's partitions: detailed route 0 violations, the route report R22's; ``make csr-corners`` on it: the ``csr_`` misses are the two-corner session's (+186.6 ps setup at SS, +216.5 ps hold at FF with one corner loaded); its ECO round as R22's (775 cells, 0 faults, 4,494 s); its hold round two trunk pads out, 52 cells, 0 faults (3,593 s); cut in the route round's detailed route, no sign-off (record R23-R24)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named

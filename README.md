@@ -47,7 +47,8 @@ had, byte for byte, and the four partition sign-off runs gave the verdicts
 above again (R24, `runs/2026-12-27-r23-r24.rst`). A clean `make signoff`
 takes about 10 hours at the pinned thread counts, most of it in the top's
 six routed rounds, and no session so far has run it to its end (R22, R23
-and R24 were each cut before the top's final round).
+and R24 were each cut before the top's final round; R24 in its route
+round).
 
 The top's clock balance was closed on its routed extraction. R20 balances
 each trunk entry's latest sink by late arrivals; its ECO R20e read 601.5
@@ -287,7 +288,8 @@ earlier runs at the counts that the run table gives.
   views and four sign-off runs came out as before (R24: the bank's ECO
   database, netlist and models byte for byte R23's; the verdicts those of
   R15e, R15, R16e and R16), and the top's first route reproduced R22's
-  report; R23 was cut in the top's tree stage and R24 in its ECO rounds
+  report; R23 was cut in the top's tree stage and R24 in its route round,
+  after an ECO round and a hold round that both routed with 0 faults
   (`runs/2026-12-27-r23-r24.rst`). `make` has not yet built the top to
   sign-off: a clean `make signoff` takes about 10 hours, more than a
   session.
