@@ -73,6 +73,7 @@ type
     slot  : row_t;
     whole : boolean;                       -- flag was clear: whole-word write
     word  : word_t;
+    live  : boolean;                       -- its context still claims it
   end;
 
   launch_t : record
@@ -80,6 +81,7 @@ type
     rank  : rank_t;
     slot  : row_t;
     first : boolean;
+    live  : boolean;
   end;
 
   return_t : record
@@ -172,6 +174,7 @@ begin
   undefine stage.slot;
   undefine stage.whole;
   undefine stage.word;
+  undefine stage.live;
 end;
 
 procedure mark_stale(var stage : lookup_t; c : ctx_t);
@@ -183,11 +186,32 @@ begin
   end;
 end;
 
--- accepted at the bitmap test and not yet through the last launch slot
-function launching(c : ctx_t) : boolean;
+-- accepted at the bitmap test, still claimed by its context and not yet
+-- through the last launch slot
+function claimed(c : ctx_t) : boolean;
 begin
-  return (writing.valid & writing.ctx = c) |
-         (exists i : 0..LAUNCH_DEPTH-1 do i < launch_count & launch[i].ctx = c end);
+  return (writing.valid & writing.ctx = c & writing.live) |
+         (exists i : 0..LAUNCH_DEPTH-1 do
+            i < launch_count & launch[i].ctx = c & launch[i].live end);
+end;
+
+-- A context that leaves the armed state gives up its accepted packets at
+-- once. Their last launch slots then land in no context.
+procedure release(c : ctx_t; var decided : write_t);
+begin
+  if decided.valid & decided.ctx = c then
+    decided.live := false;
+  end;
+  for i : 0..LAUNCH_DEPTH-1 do
+    if i < launch_count then
+      if launch[i].ctx = c then
+        launch[i].live := false;
+        undefine launch[i].rank;
+        undefine launch[i].slot;
+        undefine launch[i].first;
+      end;
+    end;
+  end;
 end;
 
 function returning(c : ctx_t) : boolean;
@@ -200,7 +224,7 @@ end;
 function drain_eligible(c : ctx_t) : boolean;
 begin
   return context[c].state = DRAINING &
-         (context[c].status = DONE | !launching(c));
+         (context[c].status = DONE | !(writing.valid & writing.ctx = c));
 end;
 
 function in_flight() : stages_t;
@@ -256,7 +280,7 @@ begin
     entry.ctx := c;
     entry.status := context[c].status;
     if context[c].status = DONE then
-      assert "drain starts before every packet is launched" !launching(c);
+      assert "drain starts before every packet is launched" !claimed(c);
       s := drain_beat / DRAIN_BEATS;
       assert "drain reads a row that holds no sum"
         !isundefined(context[c].sums[s][0]);
@@ -270,7 +294,8 @@ begin
         drain_beat := drain_beat + 1;
       end;
     else
-      assert "completion without data before a packet is launched" !launching(c);
+      assert "completion without data before a header is written"
+        !(writing.valid & writing.ctx = c);
       entry.nodata := true;
       undefine entry.beat;
       entry.last := true;
@@ -355,14 +380,14 @@ begin
   if (input.event = LAUNCH | input.event = SHORT) & launch_count > 0 then
     head := launch[0];
     c := head.ctx;
-    s := head.slot;
-    r := head.rank;
-    assert "launch for a context that has completed"
-      old[c] = ARMED | (old[c] = DRAINING & context[c].status != DONE);
-    if old[c] != ARMED then
-      -- sums of an aborted context are never drained
-      undefine context[c].sums[s];
+    if !head.live then
+      cover "packet given up by its context reaches its last launch slot" true;
+      cover "packet given up by its context ends after the context is armed again"
+        old[c] = ARMED;
     elsif input.event = LAUNCH then
+      assert "launch for a context that has completed" old[c] = ARMED;
+      s := head.slot;
+      r := head.rank;
       if head.first then
         assert "first arrival restarts a row that holds sums"
           isundefined(context[c].sums[s][0]);
@@ -382,6 +407,8 @@ begin
       end;
     else
       -- length error, partial sums and the context aborted
+      assert "launch for a context that has completed" old[c] = ARMED;
+      s := head.slot;
       undefine context[c].sums[s];
       context[c].state := DRAINING;
       context[c].status := MALFORMED;
@@ -469,6 +496,7 @@ begin
         decided.slot := s;
         decided.whole := !flag;
         decided.word := word;
+        decided.live := true;
       end;
     end;
   end;
@@ -487,9 +515,12 @@ begin
       context[c].bitmap[s][r] := true;
     end;
     launch[launch_count].ctx := c;
-    launch[launch_count].rank := r;
-    launch[launch_count].slot := s;
-    launch[launch_count].first := writing.whole;
+    launch[launch_count].live := writing.live;
+    if writing.live then
+      launch[launch_count].rank := r;
+      launch[launch_count].slot := s;
+      launch[launch_count].first := writing.whole;
+    end;
     launch_count := launch_count + 1;
   end;
 
@@ -531,7 +562,8 @@ begin
         exists x : ctx_t do x != c & context[x].state != IDLE &
                             context[x].state != ARMED & context[x].chunk = input.arm end;
       assert "context armed with messages in flight"
-        !launching(c) & !returning(c) & !(written.valid & written.ctx = c);
+        !claimed(c) & !(writing.valid & writing.ctx = c) & !returning(c) &
+        !(written.valid & written.ctx = c);
       context[c].state := ARMED;
       context[c].chunk := input.arm;
       context[c].n := n;
@@ -553,9 +585,16 @@ begin
     if old[c] = ARMED then
       cover "abort in the cycle of the last count"
         context[c].state = DRAINING & context[c].status = DONE;
-      cover "abort with an accepted packet still to launch" launching(c);
+      cover "abort with an accepted packet still to launch" claimed(c);
       context[c].state := DRAINING;
       context[c].status := ABORTED;
+    end;
+  end;
+
+  -- a context that left the armed state in this cycle gives up its packets
+  for x : ctx_t do
+    if old[x] = ARMED & context[x].state != ARMED then
+      release(x, decided);
     end;
   end;
 

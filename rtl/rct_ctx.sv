@@ -483,7 +483,7 @@ module rct_ctx
           count[c] <= '0;
           seen[c]  <= '0;
         end else begin
-          if (own_end) begin
+          if (own_end && armed[c]) begin
             count[c] <= count[c] + 1'b1;
           end
           if (own_set) begin

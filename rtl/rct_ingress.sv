@@ -120,6 +120,7 @@ module rct_ingress
   logic [HOP_W-1:0]   next_acc_hop;
   logic               pend_valid;
   logic [CTX_W-1:0]   pend_ctx;
+  logic [CONTEXTS-1:0] ctx_draining;
 
   rct_launch #(.LANES(LANES)) u_launch (
     .clk                (clk_core),
@@ -142,6 +143,7 @@ module rct_ingress
     .dec_ctx            (dec_ctx),
     .dec_first          (dec_first),
     .dec_slot           (dec_slot),
+    .ctx_draining       (ctx_draining),
     .error_valid        (error_valid),
     .error_ctx          (error_ctx),
     .error_status       (error_status),
@@ -161,7 +163,6 @@ module rct_ingress
   );
 
   // Contexts
-  logic [CONTEXTS-1:0]              ctx_draining;
   logic [1:0]                       ctx_status [CONTEXTS];
   logic [CHUNK_W-1:0]               ctx_chunk  [CONTEXTS];
   logic [RANK_W-1:0]                ctx_n_m1   [CONTEXTS];

@@ -34,6 +34,9 @@ module rct_launch
   input  logic               dec_first,
   input  logic [SLOT_W-1:0]  dec_slot,
 
+  // Contexts in the draining state
+  input  logic [CONTEXTS-1:0] ctx_draining,
+
   // Error on the last slot of an accepted packet, in stage 4
   output logic               error_valid,
   output logic [CTX_W-1:0]   error_ctx,
@@ -268,6 +271,10 @@ module rct_launch
   assign use_first  = tail_header ? dec_first  : pkt_first;
   assign use_slot   = tail_header ? dec_slot   : pkt_slot;
 
+  // A context that leaves the armed state drops its claim on the open packet
+  // at once. The drain must not wait for link input that may never come, and
+  // the context may be armed again before the rest of the packet arrives,
+  // which is then launched into no context.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pkt_open   <= 1'b0;
@@ -282,8 +289,14 @@ module rct_launch
         pkt_ctx    <= dec_ctx;
         pkt_first  <= dec_first;
         pkt_slot   <= dec_slot;
-      end else if (tail_last) begin
-        pkt_open <= 1'b0;
+      end else begin
+        if (tail_last) begin
+          pkt_open <= 1'b0;
+        end
+        if (ctx_draining[pkt_ctx]) begin
+          pkt_open   <= 1'b0;
+          pkt_accept <= 1'b0;
+        end
       end
     end
   end
