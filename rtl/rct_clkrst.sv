@@ -14,7 +14,7 @@ module rct_clkrst (
   output logic link_rst_n
 );
 
-  logic core_running;
+  logic core_seen;
   logic core_release;
   logic csr_divided;
 
@@ -26,15 +26,14 @@ module rct_clkrst (
     .rst_n_out (core_rst_n)
   );
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_running <= 1'b0;
-    end else begin
-      core_running <= 1'b1;
-    end
+  // First cycle after the release. core_seen has no reset, so that a reset
+  // asserted between edges only takes core_rst_n low and cannot raise
+  // core_release towards the divider.
+  always_ff @(posedge clk_core) begin
+    core_seen <= core_rst_n;
   end
 
-  assign core_release = core_rst_n & ~core_running;
+  assign core_release = core_rst_n & ~core_seen;
 
   // Divide by two
   // The divider has no asynchronous reset, so a reset never shortens a

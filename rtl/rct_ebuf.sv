@@ -96,6 +96,16 @@ module rct_ebuf
     end
   end
 
+  // Entry select
+  // The enables decode a copy of the write index that has no reset. A link
+  // reset clears in_valid and wr_bin between clock edges, and a decode of
+  // wr_bin could then open the clock gate of a queued entry.
+  logic [INDEX_W-1:0] wr_index;
+
+  always_ff @(posedge clk_link) begin
+    wr_index <= wr_bin_next[INDEX_W-1:0];
+  end
+
   // Entries, each on its own gated clock
   logic [ENTRY_W-1:0] entry [EBUF_DEPTH];
 
@@ -104,7 +114,7 @@ module rct_ebuf
 
     rct_icg u_icg (
       .clk     (clk_link),
-      .en      (in_valid && (wr_bin[INDEX_W-1:0] == INDEX_W'(i))),
+      .en      (in_valid && (wr_index == INDEX_W'(i))),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -178,16 +188,25 @@ module rct_ebuf
   // Core side
   // ===========================================================================
 
-  // A link reset, or a core reset through link_rst_n, clears the whole read
-  // side at once, so that both pointers restart at 0 together.
+  // Read-side reset
+  // The link reset is synchronized into clk_core and asserts on a clock edge
+  // as well as releasing on one, so that no read-side register changes
+  // between edges under the framing registers of the core reset domain. The
+  // synchronizer samples link_rst_n, which falls before the link side clears
+  // its write pointer, so the read side stops loading no later than a cleared
+  // pointer can leave u_wr_sync.
+  logic link_released;
   logic read_side_rst_n;
 
-  rct_reset_sync u_core_rst_sync (
-    .clk       (clk_core),
-    .rst_n_in  (link_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (read_side_rst_n)
+  rct_sync u_core_rst_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (link_rst_n),
+    .q     (link_released)
   );
+
+  // Test mode takes the reset straight from the pin
+  assign read_side_rst_n = scan_mode ? link_rst_n : link_released;
 
   always_ff @(posedge clk_core or negedge read_side_rst_n) begin
     if (!read_side_rst_n) begin
@@ -198,8 +217,7 @@ module rct_ebuf
   end
 
   // Link reset level for the packet framing, taken from the ready flag that
-  // the read-side reset clears, and synchronized again into the core reset
-  // domain because that flag falls asynchronously.
+  // the read-side reset clears
   logic link_up_core;
 
   rct_sync u_down_sync (
