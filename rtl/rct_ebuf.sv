@@ -216,18 +216,22 @@ module rct_ebuf
     end
   end
 
-  // Link reset level for the packet framing, taken from the ready flag that
-  // the read-side reset clears
-  logic link_up_core;
+  // Link cut for the packet framing
+  // The read-side reset sets it, and the framing takes it like a beat once
+  // the read register is empty. It holds back the next load until then, so
+  // the framing sees every beat read before the reset, then the cut, then
+  // the beats sent after it.
+  logic link_cut;
 
-  rct_sync u_down_sync (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     (core_ready),
-    .q     (link_up_core)
-  );
+  always_ff @(posedge clk_core or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) begin
+      link_cut <= 1'b1;
+    end else if (rd_take && !rd_valid) begin
+      link_cut <= 1'b0;
+    end
+  end
 
-  assign rd_link_down = ~link_up_core;
+  assign rd_link_down = link_cut && !rd_valid;
 
   // Read pointer
   logic [PTR_W-1:0] wr_gray_core;
@@ -242,17 +246,25 @@ module rct_ebuf
     .q     (wr_gray_core)
   );
 
-  assign rd_load     = (rd_gray != wr_gray_core) && (!rd_valid || rd_take);
+  assign rd_load     = !link_cut && (rd_gray != wr_gray_core) && (!rd_valid || rd_take);
   assign rd_bin_next = rd_bin + PTR_W'(rd_load);
 
   always_ff @(posedge clk_core or negedge read_side_rst_n) begin
     if (!read_side_rst_n) begin
-      rd_bin   <= '0;
-      rd_gray  <= '0;
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else begin
+      rd_bin  <= rd_bin_next;
+      rd_gray <= to_gray(rd_bin_next);
+    end
+  end
+
+  // The read register belongs to the core side. A link reset leaves the beat
+  // in it, which the framing may already have acted on.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       rd_valid <= 1'b0;
     end else begin
-      rd_bin   <= rd_bin_next;
-      rd_gray  <= to_gray(rd_bin_next);
       rd_valid <= rd_load || (rd_valid && !rd_take);
     end
   end

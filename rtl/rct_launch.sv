@@ -81,7 +81,8 @@ module rct_launch
   // packet become empty slots while the next header waits in the read
   // register, so the bank stripe and the 8-cycle spacing of headers hold.
   // After a length error, beats without lrx_sop are dropped uncounted until
-  // the next lrx_sop or a link reset.
+  // the next lrx_sop or a link reset. A link cut comes from the buffer behind
+  // the last beat read before the reset and is taken like a beat.
 
   frame_t             frame;
   frame_t             frame_next;
@@ -122,6 +123,7 @@ module rct_launch
 
         FRAME_OPEN: begin
           if (rd_link_down || (rd_valid && rd_sop)) begin
+            rd_take           = rd_link_down;
             emit              = 1'b1;
             emit_error        = rd_link_down ? STATUS_LINK_CUT : STATUS_MALFORMED;
             frame_status_next = emit_error;
@@ -154,6 +156,7 @@ module rct_launch
 
         default: begin
           if (rd_link_down) begin
+            rd_take    = 1'b1;
             frame_next = FRAME_IDLE;
           end else if (rd_valid) begin
             rd_take = 1'b1;
