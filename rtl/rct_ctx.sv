@@ -21,16 +21,10 @@ module rct_ctx
   output logic                               dec_first,
   output logic [SLOT_W-1:0]                  dec_slot,
 
-  // Error on the last slot in stage 4
-  input  logic                               error_valid,
-  input  logic [CTX_W-1:0]                   error_ctx,
-  input  logic [1:0]                         error_status,
-
-  // Launch register
-  input  logic                               launch_accept,
-  input  logic                               launch_last,
-  input  logic [1:0]                         launch_status,
-  input  logic [CTX_W-1:0]                   launch_ctx,
+  // End of an accepted packet, its last slot in stage 4
+  input  logic                               end_valid,
+  input  logic [CTX_W-1:0]                   end_ctx,
+  input  logic [1:0]                         end_status,
 
   // Drain issuer
   output logic [CONTEXTS-1:0]                ctx_draining,
@@ -427,10 +421,14 @@ module rct_ctx
     end
   end
 
-  // A packet counts when its last slot is in the launch register
+  // A packet counts when its last slot is in stage 4. The context then leaves
+  // the armed state before the next header can be tested, and the drain
+  // issuer still holds it until that slot has been launched.
   logic packet_end;
+  logic packet_error;
 
-  assign packet_end = launch_last && launch_accept && (launch_status == STATUS_DONE);
+  assign packet_end   = end_valid && (end_status == STATUS_DONE);
+  assign packet_error = end_valid && (end_status != STATUS_DONE);
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
     logic own_arm;
@@ -443,8 +441,8 @@ module rct_ctx
 
     assign own_arm    = arm_run && (ctx_q == CTX_W'(c));
     assign own_abort  = abort_run && (ctx_q == CTX_W'(c));
-    assign own_error  = error_valid && (error_ctx == CTX_W'(c));
-    assign own_end    = packet_end && (launch_ctx == CTX_W'(c));
+    assign own_error  = packet_error && (end_ctx == CTX_W'(c));
+    assign own_end    = packet_end && (end_ctx == CTX_W'(c));
     assign own_done   = drain_done && (drain_done_ctx == CTX_W'(c));
     assign own_posted = posted_q && (posted_ctx_q == CTX_W'(c));
     assign own_set    = s5_accept && (s5_ctx == CTX_W'(c));
@@ -463,7 +461,7 @@ module rct_ctx
           status[c] <= STATUS_ABORTED;
         end else if (own_error && armed[c]) begin
           state[c]  <= STATE_DRAINING;
-          status[c] <= error_status;
+          status[c] <= end_status;
         end else if (own_end && armed[c] && count[c] == COUNT_W'(target[c])) begin
           state[c] <= STATE_DRAINING;
         end else if (own_done) begin

@@ -110,12 +110,10 @@ module rct_ingress
   logic [CTX_W-1:0]   dec_ctx;
   logic               dec_first;
   logic [SLOT_W-1:0]  dec_slot;
-  logic               error_valid;
-  logic [CTX_W-1:0]   error_ctx;
-  logic [1:0]         error_status;
+  logic               end_valid;
+  logic [CTX_W-1:0]   end_ctx;
+  logic [1:0]         end_status;
   logic               launch_accept;
-  logic               launch_last;
-  logic [1:0]         launch_status;
   logic               next_acc_valid;
   logic [HOP_W-1:0]   next_acc_hop;
   logic               pend_valid;
@@ -144,12 +142,10 @@ module rct_ingress
     .dec_first          (dec_first),
     .dec_slot           (dec_slot),
     .ctx_draining       (ctx_draining),
-    .error_valid        (error_valid),
-    .error_ctx          (error_ctx),
-    .error_status       (error_status),
+    .end_valid          (end_valid),
+    .end_ctx            (end_ctx),
+    .end_status         (end_status),
     .launch_accept      (launch_accept),
-    .launch_last        (launch_last),
-    .launch_status      (launch_status),
     .next_acc_valid     (next_acc_valid),
     .next_acc_hop       (next_acc_hop),
     .pend_valid         (pend_valid),
@@ -182,13 +178,9 @@ module rct_ingress
     .dec_ctx        (dec_ctx),
     .dec_first      (dec_first),
     .dec_slot       (dec_slot),
-    .error_valid    (error_valid),
-    .error_ctx      (error_ctx),
-    .error_status   (error_status),
-    .launch_accept  (launch_accept),
-    .launch_last    (launch_last),
-    .launch_status  (launch_status),
-    .launch_ctx     (beat_out_acc_ctx),
+    .end_valid      (end_valid),
+    .end_ctx        (end_ctx),
+    .end_status     (end_status),
     .ctx_draining   (ctx_draining),
     .ctx_status     (ctx_status),
     .ctx_chunk      (ctx_chunk),

@@ -37,15 +37,13 @@ module rct_launch
   // Contexts in the draining state
   input  logic [CONTEXTS-1:0] ctx_draining,
 
-  // Error on the last slot of an accepted packet, in stage 4
-  output logic               error_valid,
-  output logic [CTX_W-1:0]   error_ctx,
-  output logic [1:0]         error_status,
+  // End of an accepted packet, its last slot in stage 4
+  output logic               end_valid,
+  output logic [CTX_W-1:0]   end_ctx,
+  output logic [1:0]         end_status,
 
-  // Launch register state for packet counting
+  // Launch register state
   output logic               launch_accept,
-  output logic               launch_last,
-  output logic [1:0]         launch_status,
 
   // Drain issuer view
   output logic               next_acc_valid,
@@ -304,12 +302,12 @@ module rct_launch
     end
   end
 
-  // A length error or link cut aborts its context while the last slot is in
-  // stage 4, not at launch, because the next header is decided in its own
-  // stage 4 as early as one cycle later.
-  assign error_valid  = st_valid[STAGES-2] && (st_status[STAGES-2] != STATUS_DONE) && pkt_accept;
-  assign error_ctx    = pkt_ctx;
-  assign error_status = st_status[STAGES-2];
+  // A packet is counted, or its length error or link cut aborts its context,
+  // while its last slot is in stage 4, not at launch, because the next header
+  // is decided in its own stage 4 as early as one cycle later.
+  assign end_valid  = st_valid[STAGES-2] && (st_index[STAGES-2] == LAST_INDEX) && pkt_accept;
+  assign end_ctx    = pkt_ctx;
+  assign end_status = st_status[STAGES-2];
 
   assign next_acc_valid = tail_valid && tail_present && use_accept;
   assign next_acc_hop   = tail_index[HOP_W-1:0];
@@ -324,8 +322,6 @@ module rct_launch
       beat_out_acc_row   <= '0;
       beat_out_acc_first <= 1'b0;
       launch_accept      <= 1'b0;
-      launch_last        <= 1'b0;
-      launch_status      <= STATUS_DONE;
     end else begin
       beat_out_acc_valid <= next_acc_valid;
       beat_out_acc_hop   <= next_acc_hop;
@@ -333,8 +329,6 @@ module rct_launch
       beat_out_acc_row   <= {use_slot, tail_index[INDEX_W-1]};
       beat_out_acc_first <= use_first;
       launch_accept      <= tail_valid && use_accept;
-      launch_last        <= tail_last;
-      launch_status      <= st_status[STAGES-1];
     end
   end
 
