@@ -39,6 +39,8 @@
 #   RECOVER mask                      abort the contexts in mask that are still armed
 #   RACE ctx delay                    abort ctx delay cycles after the last queued beat
 #   RACECHK ctx                       abort result and completion status agree
+#   POSTBY ctx n                      completion of ctx posted within n core cycles of
+#                                     the write response of its last command
 #   JUNK on / POLL on                 junk beats while lrx_ready is low / background reads
 #   CUTCHECK on                       a packet read in part at a link reset must end in status 3
 #   FIG on                            throughput window of the sustained workload
@@ -890,7 +892,82 @@ def gen_abort():
     s.drain()
     s.read_counters()
     s.read_contexts()
+
+    # Abort of another context while a packet stays open: the open packet
+    # keeps its context and completes it when the rest arrives
+    s.mark(5)
+    chunk = s.new_chunk()
+    s.arm(4, chunk, 2, 1)
+    s.arm(6, s.new_chunk(), 2, 1)
+    s.packet(chunk, 0, 0)
+    data = random_beats(s.rng)
+    s.raw_packet(chunk, 1, 0, data[:4], eop_at=-1)
+    s.sync()
+    s.command(6, 2)
+    s.op("POSTBY", 6, ABORT_BOUND)
+    for index in range(4, 8):
+        s.beat(0, index == 7, chunk, 1, 0, data[index])
+    s.drain()
+    s.read_counters()
+
+    # Abort of the context whose packet is open, with the link idle behind
+    # it: 3, 1, 4 and 7 beats in. The rest arrives after the same chunk is
+    # armed again, whole, cut by the next header, without eop on the eighth
+    # beat, or with an early eop.
+    s.used_chunks.add(FIRST_OPEN_CHUNK)
+    cases = ((3, "whole", 6), (1, "whole", None), (4, "header", None), (7, "long", None),
+             (4, "early", None))
+    for index, (beats, rest, other) in enumerate(cases):
+        s.mark(0x50 + index)
+        chunk = FIRST_OPEN_CHUNK if other is not None else s.new_chunk()
+        abort_open_packet(s, chunk, beats, rest, other)
     s.write()
+
+
+# Chunk ID of the first case of an abort with a packet open
+FIRST_OPEN_CHUNK = 0x0A0B0C
+
+# Core cycles from an abort's write response to its completion, at most
+ABORT_BOUND = 60
+
+
+def abort_open_packet(s, chunk, beats, rest, other):
+    """Context 4 aborted while rank 1's packet is open after some beats."""
+    s.arm(4, chunk, 4, 1)
+    if other is not None:
+        s.arm(other, s.new_chunk(), 2, 1)
+    s.packet(chunk, 0, 0)
+    data = random_beats(s.rng)
+    s.raw_packet(chunk, 1, 0, data[:beats], eop_at=-1)
+    s.sync()
+    s.op("WAITC", 10)
+    s.command(4, 2)
+    if other is not None:
+        s.command(other, 2)
+        s.op("POSTBY", other, ABORT_BOUND)
+    s.op("POSTBY", 4, ABORT_BOUND)
+    s.drain()
+    s.read(REG_CTX_STATE + 16)
+
+    # The rest of the packet is framed but summed into no context
+    s.arm(4, chunk, 4, 1)
+    if rest == "whole":
+        for index in range(beats, 8):
+            s.beat(0, index == 7, chunk, 1, 0, data[index])
+    elif rest == "header":
+        for index in range(beats, beats + 2):
+            s.beat(0, 0, chunk, 1, 0, data[index])
+    elif rest == "long":
+        for index in range(beats, 8):
+            s.beat(0, 0, chunk, 1, 0, data[index])
+        s.beat(0, 1, chunk, 1, 0, random_beats(s.rng)[0])
+    else:
+        s.beat(0, 1, chunk, 1, 0, data[beats])
+    for rank in (2, 0, 3, 1):
+        s.packet(chunk, rank, 0)
+    s.drain()
+    s.read_counters()
+    s.read(REG_CTX_STATE + 16)
 
 
 # -----------------------------------------------------------------------------

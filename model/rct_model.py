@@ -262,6 +262,10 @@ class Tracker:
         context = self.contexts[ctx]
         if context.state != ARMED:
             return RESULT_NOT_ARMED
+        # The rest of an open packet of this context is framed but summed
+        # into no context, and it is not counted again
+        if self.open_packet is not None and self.open_packet["ctx"] == ctx:
+            self.open_packet["ctx"] = None
         self._complete(ctx, status)
         return RESULT_OK
 

@@ -392,6 +392,9 @@ module rct_tb;
   int           open_length;
   int           sequence_number;
   longint       last_posted_cycle;
+  longint       posted_cycle[16];
+  longint       write_response_cycle;
+  longint       command_cycle[16];
   int           race_result[16];
   int           race_status[16];
 
@@ -524,6 +527,7 @@ module rct_tb;
     if (head.race)
       race_status[ctx] = status;
     last_posted_cycle = core_cycle;
+    posted_cycle[ctx] = core_cycle;
     if (head.mask != 4'b0001 && head.mask != 4'b0010 && head.mask != 4'b0100 && head.mask != 4'b1000)
       $display("OUTCOME %0.3f ns context %0d chunk %06h status %0d (allowed %04b)", $realtime, ctx,
                head.chunk, status, head.mask);
@@ -843,6 +847,7 @@ module rct_tb;
         if (!(aw_done && w_done))
           fail("write response before the address and data were accepted");
         bresp = csr_bresp;
+        write_response_cycle = core_cycle;
       end
       if (r_now) begin
         if (!ar_done)
@@ -1019,6 +1024,7 @@ module rct_tb;
   task automatic run_command(input int ctx, input int op, output int result);
     logic [31:0] status;
     reg_write(REG_COMMAND, (op << 8) | ctx, 2'b00);
+    command_cycle[ctx] = write_response_cycle;
     reg_read(REG_COMMAND_STATUS, status, 2'b00);
     if (!status[8])
       fail("COMMAND_STATUS shows no command run");
@@ -1549,6 +1555,17 @@ module rct_tb;
         if (!((race_result[a] == 0 && race_status[a] == 1) || (race_result[a] == 4 && race_status[a] == 0)))
           fail($sformatf("abort race on context %0d: abort result %0d with completion status %0d",
                          a, race_result[a], race_status[a]));
+      end else if (op == "POSTBY") begin
+        // A context that is never completed would stall every later case
+        count = $sscanf(line, "%s %h %h", op, a, b);
+        while (expected[a].size() != 0 && core_cycle - command_cycle[a] <= longint'(b))
+          @(posedge clk_core);
+        if (expected[a].size() != 0 || posted_cycle[a] - command_cycle[a] > longint'(b)) begin
+          fail($sformatf("completion of context %0d not posted within %0d core cycles of the command's write response",
+                         a, b));
+          $display("BENCH FAIL completion bound");
+          $finish;
+        end
       end else if (op == "CUTCHECK") begin
         count = $sscanf(line, "%s %h", op, a);
         cut_check = a[0];
@@ -1689,7 +1706,10 @@ module rct_tb;
     for (int i = 0; i < 16; i++) begin
       race_result[i] = -1;
       race_status[i] = -1;
+      posted_cycle[i] = 0;
+      command_cycle[i] = 0;
     end
+    write_response_cycle = 0;
     tready_mode = 0;
     tready_a = 0;
     tready_b = 0;
