@@ -35,12 +35,17 @@
 #   IFPEND ctx ... ENDIF              lines run only while a completion of ctx is expected
 #   RESET kind core link delay        reset (1 core, 2 link, 3 both) after delay core cycles
 #   XFER kind k                       min-length reset k core cycles after the next beat
+#   XFERQ kind q                      min-length reset q quarter core periods after the
+#                                     next queued beat is sent
 #   WAITRST                           wait for the release of that reset
 #   RECOVER mask                      abort the contexts in mask that are still armed
 #   RACE ctx delay                    abort ctx delay cycles after the last queued beat
 #   RACECHK ctx                       abort result and completion status agree
 #   POSTBY ctx n                      completion of ctx posted within n core cycles of
 #                                     the write response of its last command
+#   TRACK ctx                         record the status of the next completion of ctx
+#   HDRCUT ctx                        status 2 with PKT_MALFORMED and PKT_UNMATCHED at 1,
+#                                     or status 3 with both at 0
 #   JUNK on / POLL on                 junk beats while lrx_ready is low / background reads
 #   CUTCHECK on                       a packet read in part at a link reset must end in status 3
 #   FIG on                            throughput window of the sustained workload
@@ -1375,7 +1380,39 @@ def gen_reset_link():
         s.op("RESET", 2, 0, 8, 0)
         s.op("WAITRST")
         after_link_reset(s, [0], range(1))
+
+    # A three-beat packet ended by the next header, with the link reset
+    # falling in quarter core periods from before that header can reach the
+    # read register until after it has been taken. Which of the two outcomes
+    # a timing gives is not known here, so the testbench checks the pair.
+    s.mark(4)
+    s.op("CUTCHECK", 0)
+    for quarters in HEADER_CUT_QUARTERS:
+        s.mark(0x400 + quarters)
+        chunk = s.new_chunk()
+        s.clear_counters()
+        s.arm(0, chunk, 4, 1)
+        s.raw_packet(chunk, 0, 0, random_beats(s.rng)[:3], eop_at=-1)
+        # The model takes the reset as first, and the script allows either status
+        s.model.link_cut()
+        s.issued = len(s.model.completions)
+        s.op("EXP", 0, 0xC, chunk, 3, 0)
+        s.op("TRACK", 0)
+        s.op("XFERQ", 2, quarters)
+        s.op("PKT", chunk, 1, 0, s.rng.randrange(1, 1 << 32))
+        s.op("WAITRST")
+        s.sync()
+        s.drain()
+        for name in ("accepted", "duplicate", "range", "done", "aborted"):
+            s.read(COUNTER_OFFSET[name])
+        s.op("HDRCUT", 0)
+        s.read(REG_CTX_STATE)
     s.write()
+
+
+# Link reset after the header behind a short packet is sent, in quarter core
+# periods (0.3 ns added)
+HEADER_CUT_QUARTERS = range(10, 48)
 
 
 def gen_reset_xfer():

@@ -125,6 +125,8 @@ module rct_tb;
   localparam logic [11:0] REG_COMMAND        = 12'h018;
   localparam logic [11:0] REG_COMMAND_STATUS = 12'h01C;
   localparam logic [11:0] REG_PKT_ACCEPTED   = 12'h020;
+  localparam logic [11:0] REG_PKT_UNMATCHED  = 12'h028;
+  localparam logic [11:0] REG_PKT_MALFORMED  = 12'h030;
   localparam logic [11:0] REG_CTX_STATE      = 12'h100;
   localparam logic [31:0] ID_VALUE           = 32'h52435401;
 
@@ -222,6 +224,7 @@ module rct_tb;
 
   typedef struct packed {
     logic         idle;
+    logic         mark;
     logic         sop;
     logic         eop;
     logic [23:0]  chunk;
@@ -232,6 +235,10 @@ module rct_tb;
 
   link_beat_t link_queue[$];
   bit         link_real;
+  bit         link_mark;
+  bit         mark_next;
+  int         mark_kind;
+  int         mark_quarters;
   bit         junk_enable;
   longint     credits;
   longint     beats_since_ready;
@@ -311,6 +318,8 @@ module rct_tb;
           xfer_armed = 0;
           schedule_xfer_reset(xfer_kind, xfer_delay);
         end
+        if (link_mark)
+          schedule_quarter_reset(mark_kind, mark_quarters);
       end
       occupancy = beats_since_ready
                   - ((credits_since_ready > EBUF_DEPTH) ? credits_since_ready - EBUF_DEPTH : 0);
@@ -322,6 +331,7 @@ module rct_tb;
       // Next beat, driven just after the edge
       #(0.02);
       link_real = 0;
+      link_mark = 0;
       lrx_valid = 1'b0;
       if (lrx_ready) begin
         if (link_queue.size() > 0 && link_queue[0].idle) begin
@@ -330,6 +340,7 @@ module rct_tb;
           item = link_queue.pop_front();
           credits--;
           link_real = 1;
+          link_mark = item.mark;
           lrx_valid = 1'b1;
           lrx_sop = item.sop;
           lrx_eop = item.eop;
@@ -357,6 +368,7 @@ module rct_tb;
     state = (seed == 0) ? 32'h9E3779B9 : seed;
     for (int i = 0; i < 8; i++) begin
       item.idle = 0;
+      item.mark = (i == 0) && mark_next;
       item.sop = (i == 0);
       item.eop = (i == 7);
       item.chunk = chunk;
@@ -365,6 +377,7 @@ module rct_tb;
       item.data = payload_beat(state);
       link_queue.push_back(item);
     end
+    mark_next = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1110,6 +1123,16 @@ module rct_tb;
     join_none
   endtask
 
+  // Minimum-length reset in steps of a quarter core period after a beat
+  task automatic schedule_quarter_reset(input int kind, input int quarters);
+    fork
+      begin
+        #(quarters * core_period / 4.0 + 0.3);
+        apply_reset(kind, 16, 8);
+      end
+    join_none
+  endtask
+
   // ---------------------------------------------------------------------------
   // Test mode
   // ---------------------------------------------------------------------------
@@ -1430,6 +1453,7 @@ module rct_tb;
       end else if (op == "BEAT") begin
         count = $sscanf(line, "%s %h %h %h %h %h %h", op, a, b, c, d, e, data);
         item.idle = 0;
+        item.mark = mark_next;
         item.sop = a[0];
         item.eop = b[0];
         item.chunk = 24'(c);
@@ -1437,6 +1461,7 @@ module rct_tb;
         item.slot = 2'(e);
         item.data = data;
         link_queue.push_back(item);
+        mark_next = 0;
       end else if (op == "GAP") begin
         count = $sscanf(line, "%s %h", op, a);
         item = '0;
@@ -1566,6 +1591,29 @@ module rct_tb;
           $display("BENCH FAIL completion bound");
           $finish;
         end
+      end else if (op == "XFERQ") begin
+        count = $sscanf(line, "%s %h %h", op, a, b);
+        reset_target++;
+        mark_kind = a;
+        mark_quarters = b;
+        mark_next = 1;
+      end else if (op == "TRACK") begin
+        count = $sscanf(line, "%s %h", op, a);
+        if (expected[a].size() != 0) begin
+          entry = expected[a][0];
+          entry.race = 1;
+          expected[a][0] = entry;
+        end
+        race_status[a] = -1;
+      end else if (op == "HDRCUT") begin
+        // Either the header was read (status 2, counted malformed and then
+        // unmatched) or the reset came first (status 3, neither counted)
+        count = $sscanf(line, "%s %h", op, a);
+        reg_read(REG_PKT_MALFORMED, b, 2'b00);
+        reg_read(REG_PKT_UNMATCHED, c, 2'b00);
+        if (!((race_status[a] == 2 && b == 1 && c == 1) || (race_status[a] == 3 && b == 0 && c == 0)))
+          fail($sformatf("link reset behind the short packet of context %0d: status %0d with PKT_MALFORMED %0d and PKT_UNMATCHED %0d",
+                         a, race_status[a], b, c));
       end else if (op == "CUTCHECK") begin
         count = $sscanf(line, "%s %h", op, a);
         cut_check = a[0];
@@ -1710,6 +1758,10 @@ module rct_tb;
       command_cycle[i] = 0;
     end
     write_response_cycle = 0;
+    link_mark = 0;
+    mark_next = 0;
+    mark_kind = 0;
+    mark_quarters = 0;
     tready_mode = 0;
     tready_a = 0;
     tready_b = 0;
