@@ -509,6 +509,24 @@ def gen_drain_gap():
             for slot in range(2):
                 s.packet(second, rank, slot)
         s.drain()
+
+        # A header of the chunk right behind its completing packet, after 0
+        # or 1 idle link cycles, finds the context no longer armed: a repeated
+        # rank and an out-of-range rank are both unmatched
+        for gap in (0, 1):
+            for rank in (0, 5):
+                chunk = s.new_chunk()
+                s.clear_counters()
+                s.arm(0, chunk, 2, 1)
+                s.packet(chunk, 0, 0)
+                s.packet(chunk, 1, 0)
+                if gap:
+                    s.op("GAP", gap)
+                s.packet(chunk, rank, 0)
+                s.sync()
+                s.drain()
+                for name in ("duplicate", "unmatched", "range"):
+                    s.read(COUNTER_OFFSET[name])
     s.read_counters()
     s.write()
 
