@@ -35,10 +35,17 @@
 #   IFPEND ctx ... ENDIF              lines run only while a completion of ctx is expected
 #   RESET kind core link delay        reset (1 core, 2 link, 3 both) after delay core cycles
 #   XFER kind k                       min-length reset k core cycles after the next beat
+#   XFERQ kind q                      min-length reset q quarter core periods after the
+#                                     next queued beat is sent
 #   WAITRST                           wait for the release of that reset
 #   RECOVER mask                      abort the contexts in mask that are still armed
 #   RACE ctx delay                    abort ctx delay cycles after the last queued beat
 #   RACECHK ctx                       abort result and completion status agree
+#   POSTBY ctx n                      completion of ctx posted within n core cycles of
+#                                     the write response of its last command
+#   TRACK ctx                         record the status of the next completion of ctx
+#   HDRCUT ctx                        status 2 with PKT_MALFORMED and PKT_UNMATCHED at 1,
+#                                     or status 3 with both at 0
 #   JUNK on / POLL on                 junk beats while lrx_ready is low / background reads
 #   CUTCHECK on                       a packet read in part at a link reset must end in status 3
 #   FIG on                            throughput window of the sustained workload
@@ -502,6 +509,24 @@ def gen_drain_gap():
             for slot in range(2):
                 s.packet(second, rank, slot)
         s.drain()
+
+        # A header of the chunk right behind its completing packet, after 0
+        # or 1 idle link cycles, finds the context no longer armed: a repeated
+        # rank and an out-of-range rank are both unmatched
+        for gap in (0, 1):
+            for rank in (0, 5):
+                chunk = s.new_chunk()
+                s.clear_counters()
+                s.arm(0, chunk, 2, 1)
+                s.packet(chunk, 0, 0)
+                s.packet(chunk, 1, 0)
+                if gap:
+                    s.op("GAP", gap)
+                s.packet(chunk, rank, 0)
+                s.sync()
+                s.drain()
+                for name in ("duplicate", "unmatched", "range"):
+                    s.read(COUNTER_OFFSET[name])
     s.read_counters()
     s.write()
 
@@ -890,7 +915,82 @@ def gen_abort():
     s.drain()
     s.read_counters()
     s.read_contexts()
+
+    # Abort of another context while a packet stays open: the open packet
+    # keeps its context and completes it when the rest arrives
+    s.mark(5)
+    chunk = s.new_chunk()
+    s.arm(4, chunk, 2, 1)
+    s.arm(6, s.new_chunk(), 2, 1)
+    s.packet(chunk, 0, 0)
+    data = random_beats(s.rng)
+    s.raw_packet(chunk, 1, 0, data[:4], eop_at=-1)
+    s.sync()
+    s.command(6, 2)
+    s.op("POSTBY", 6, ABORT_BOUND)
+    for index in range(4, 8):
+        s.beat(0, index == 7, chunk, 1, 0, data[index])
+    s.drain()
+    s.read_counters()
+
+    # Abort of the context whose packet is open, with the link idle behind
+    # it: 3, 1, 4 and 7 beats in. The rest arrives after the same chunk is
+    # armed again, whole, cut by the next header, without eop on the eighth
+    # beat, or with an early eop.
+    s.used_chunks.add(FIRST_OPEN_CHUNK)
+    cases = ((3, "whole", 6), (1, "whole", None), (4, "header", None), (7, "long", None),
+             (4, "early", None))
+    for index, (beats, rest, other) in enumerate(cases):
+        s.mark(0x50 + index)
+        chunk = FIRST_OPEN_CHUNK if other is not None else s.new_chunk()
+        abort_open_packet(s, chunk, beats, rest, other)
     s.write()
+
+
+# Chunk ID of the first case of an abort with a packet open
+FIRST_OPEN_CHUNK = 0x0A0B0C
+
+# Core cycles from an abort's write response to its completion, at most
+ABORT_BOUND = 60
+
+
+def abort_open_packet(s, chunk, beats, rest, other):
+    """Context 4 aborted while rank 1's packet is open after some beats."""
+    s.arm(4, chunk, 4, 1)
+    if other is not None:
+        s.arm(other, s.new_chunk(), 2, 1)
+    s.packet(chunk, 0, 0)
+    data = random_beats(s.rng)
+    s.raw_packet(chunk, 1, 0, data[:beats], eop_at=-1)
+    s.sync()
+    s.op("WAITC", 10)
+    s.command(4, 2)
+    if other is not None:
+        s.command(other, 2)
+        s.op("POSTBY", other, ABORT_BOUND)
+    s.op("POSTBY", 4, ABORT_BOUND)
+    s.drain()
+    s.read(REG_CTX_STATE + 16)
+
+    # The rest of the packet is framed but summed into no context
+    s.arm(4, chunk, 4, 1)
+    if rest == "whole":
+        for index in range(beats, 8):
+            s.beat(0, index == 7, chunk, 1, 0, data[index])
+    elif rest == "header":
+        for index in range(beats, beats + 2):
+            s.beat(0, 0, chunk, 1, 0, data[index])
+    elif rest == "long":
+        for index in range(beats, 8):
+            s.beat(0, 0, chunk, 1, 0, data[index])
+        s.beat(0, 1, chunk, 1, 0, random_beats(s.rng)[0])
+    else:
+        s.beat(0, 1, chunk, 1, 0, data[beats])
+    for rank in (2, 0, 3, 1):
+        s.packet(chunk, rank, 0)
+    s.drain()
+    s.read_counters()
+    s.read(REG_CTX_STATE + 16)
 
 
 # -----------------------------------------------------------------------------
@@ -1298,7 +1398,39 @@ def gen_reset_link():
         s.op("RESET", 2, 0, 8, 0)
         s.op("WAITRST")
         after_link_reset(s, [0], range(1))
+
+    # A three-beat packet ended by the next header, with the link reset
+    # falling in quarter core periods from before that header can reach the
+    # read register until after it has been taken. Which of the two outcomes
+    # a timing gives is not known here, so the testbench checks the pair.
+    s.mark(4)
+    s.op("CUTCHECK", 0)
+    for quarters in HEADER_CUT_QUARTERS:
+        s.mark(0x400 + quarters)
+        chunk = s.new_chunk()
+        s.clear_counters()
+        s.arm(0, chunk, 4, 1)
+        s.raw_packet(chunk, 0, 0, random_beats(s.rng)[:3], eop_at=-1)
+        # The model takes the reset as first, and the script allows either status
+        s.model.link_cut()
+        s.issued = len(s.model.completions)
+        s.op("EXP", 0, 0xC, chunk, 3, 0)
+        s.op("TRACK", 0)
+        s.op("XFERQ", 2, quarters)
+        s.op("PKT", chunk, 1, 0, s.rng.randrange(1, 1 << 32))
+        s.op("WAITRST")
+        s.sync()
+        s.drain()
+        for name in ("accepted", "duplicate", "range", "done", "aborted"):
+            s.read(COUNTER_OFFSET[name])
+        s.op("HDRCUT", 0)
+        s.read(REG_CTX_STATE)
     s.write()
+
+
+# Link reset after the header behind a short packet is sent, in quarter core
+# periods (0.3 ns added)
+HEADER_CUT_QUARTERS = range(10, 48)
 
 
 def gen_reset_xfer():
