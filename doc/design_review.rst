@@ -126,8 +126,8 @@ models, the testbench and reading the RTL.
      - The plan gave no depth for the egress FIFO. The credit loop is about
        18 cycles, and such a FIFO fills about half of a 32 um east region.
      - Minor
-     - ``EGR_DEPTH = 20``, derived from the loop (section 3.6), and an east
-       region 40 um wide.
+     - A FIFO depth derived from the loop (section 3.6), and an east region
+       40 um wide.
      - Testbench back-pressure run with one contributor, which must keep one
        egress beat per cycle while ``eg_tready`` is high.
    * - R13

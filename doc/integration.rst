@@ -66,7 +66,9 @@ cycles from a credit to the beat it allows, with 2 cycles to spare.
 4.2 DMA engine
 --------------
 
-The DMA engine drops its open chunk while ``eg_flush`` is high. A chunk is
+The DMA engine drops its open chunk while ``eg_flush`` is high. A core reset
+also voids every completion not yet accepted on ``cpl_``, so the DMA engine
+drops every chunk whose completion it has not received. A chunk is
 ``8*P`` beats ending with ``eg_tlast``, and its completion descriptor follows
 its last beat. Completions without data carry no beats.
 

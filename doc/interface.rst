@@ -7,7 +7,7 @@ drops duplicates, sums accepted payload in FP32 and streams each finished
 chunk to the DMA engine, followed by a completion descriptor. This document
 gives every port, register and ordering rule that a testbench needs. Numbers
 that follow from the pipeline (latencies, the drain gap) are derived in the
-specification (doc/spec.rst).
+*Kaitaia-RCT Specification*.
 
 1. Data format
 ==============
@@ -33,18 +33,18 @@ block.
 2.1 Clocks, resets and test
 ---------------------------
 
-======================  =====  ====  ===========  ================================================
-Port                    Dir    Bits  Clock        Description
-======================  =====  ====  ===========  ================================================
-``clk_core``            in     1     (clock)      Core clock, 900 MHz
-``clk_link``            in     1     (clock)      Link clock, 781.25 MHz, asynchronous to core
-``rst_core_n``          in     1     async        Core reset, active low
-``rst_link_n``          in     1     async        Link reset, active low
-``scan_en``             in     1     ``clk_core`` Scan shift enable
-``scan_mode``           in     1     static       Test mode: bypasses the divider, enables ICGs
-``scan_in[15:0]``       in     16    ``clk_core`` Scan chain inputs
-``scan_out[15:0]``      out    16    ``clk_core`` Scan chain outputs
-======================  =====  ====  ===========  ================================================
+======================  =====  ====  ============  ================================================
+Port                    Dir    Bits  Clock         Description
+======================  =====  ====  ============  ================================================
+``clk_core``            in     1     (clock)       Core clock, 900 MHz
+``clk_link``            in     1     (clock)       Link clock, 781.25 MHz, asynchronous to core
+``rst_core_n``          in     1     async         Core reset, active low
+``rst_link_n``          in     1     async         Link reset, active low
+``scan_en``             in     1     ``clk_core``  Scan shift enable
+``scan_mode``           in     1     static        Test mode: bypasses the divider, enables ICGs
+``scan_in[15:0]``       in     16    ``clk_core``  Scan chain inputs
+``scan_out[15:0]``      out    16    ``clk_core``  Scan chain outputs
+======================  =====  ====  ============  ================================================
 
 2.2 Link receive (``clk_link``)
 -------------------------------
@@ -124,7 +124,8 @@ Port                     Dir    Bits  Description
 The master runs on ``csr_aclk``. The block takes one write and one read at a
 time. A write completes when both its address and data have been accepted; a
 write to COMMAND answers on B only after the command has run in the core.
-When a read and a write are both pending, the write runs first.
+A write whose AW or W handshake comes no later than a read's AR handshake
+runs first. For a read accepted earlier the order is free.
 
 2.5 Completion descriptor
 -------------------------
@@ -140,8 +141,47 @@ Bits       Field
 39:38      P - 1
 45:40      Beats streamed: ``8*P`` for status 0, else 0
 55:46      0
-63:56      Sequence number: completions posted since reset, modulo 256
+63:56      Sequence number: completions posted before this one since reset, modulo 256 (the first is 0)
 =========  ==========================================================
+
+2.6 Response times
+------------------
+
+The table gives the most cycles from an event to the block's answer, with
+``eg_tready``, ``cpl_ready``, ``csr_bready`` and ``csr_rready`` high, no other
+drain pending and no access of the other AXI4-Lite channel ahead (2.4). They
+are counted from the cycle of the event to the first cycle of the answer, in
+``clk_core`` cycles for the first two rows and ``csr_aclk`` cycles for the
+others. The steps are those of the specification, sections 3.3 to 3.6. A drain
+command is skipped for an accumulate beat in the launch register at most once,
+because consecutive launch slots go to consecutive banks.
+
+==================================  =======  =======  ==============================================================
+From and to                         LANES 4  LANES 2  Steps
+==================================  =======  =======  ==============================================================
+Last beat to the first egress beat  23       28       6 from the read register to the launch register (3.3), 1 more
+                                                      at ``LANES = 2`` to keep the read side's pace, ``DRAIN_GAP``
+                                                      of 5 (3.5), 1 skip, and 5 + X to the head of the egress FIFO
+                                                      (3.6), with X = 6 or 10
+Abort's B to its completion         15       19       The abort runs 2 or 3 cycles before ``csr_bvalid``, and its
+                                                      drain command is in the launch register 4 cycles after it
+                                                      runs. Then 1 skip, 5 + X to the egress FIFO and 1 to the
+                                                      completion queue
+Access to B or R, local             2        2        1 to start the access and 1 to the response register
+Access to B or R, in the core       5        5        1 to start the access, 1 to raise ``cmd_req`` and 2 for the
+                                                      command port (request register, run and ``cmd_ack`` on
+                                                      ``clk_core``, then the response register), or 3 when a header
+                                                      in stage 1 delays the run by one ``clk_core`` cycle
+==================================  =======  =======  ==============================================================
+
+The first row counts from the first cycle in which the completing packet's
+last beat is in the elastic buffer's read register. The second holds for a
+context with no accepted packet still to be launched. An access counts from
+its last handshake. Local accesses are reads of ID, CONFIG, ARM_CHUNK,
+ARM_SIZE, COMMAND and COMMAND_STATUS, writes other than to COMMAND and the
+counters, and accesses to unmapped offsets. The others run in the core. An
+access held behind one of the other channel answers at most 6 ``csr_aclk``
+cycles after that access's answer.
 
 3. Partition ports
 ==================
@@ -256,25 +296,28 @@ SLVERR; writes to them are ignored and answer SLVERR.
 Offset      Name                Access  Fields
 ==========  ==================  ======  ===========================================================
 0x000       ID                  RO      0x52435401
-0x004       CONFIG              RO      [7:0] LANES, [15:8] elastic-buffer depth, [23:16] egress FIFO depth, [31:24] contexts
+0x004       CONFIG              RO      Reads 0x10151004 with [7:0] LANES (4), [15:8] elastic-buffer depth (16), [23:16] egress FIFO depth (21), [31:24] contexts (16)
 0x010       ARM_CHUNK           RW      [23:0] chunk ID
 0x014       ARM_SIZE            RW      [6:0] N, [10:8] P
 0x018       COMMAND             WO      [3:0] context, [9:8] operation (1 arm, 2 abort); reads 0
-0x01C       COMMAND_STATUS      RO      [2:0] result of the last command, [8] a command has run since reset
-0x020       PKT_ACCEPTED        RC      Packets accepted at the header
-0x024       PKT_DUPLICATE       RC      Packets dropped because their bitmap bit was set
-0x028       PKT_UNMATCHED       RC      Packets whose chunk ID matched no armed context
-0x02C       PKT_RANGE           RC      Packets with rank >= N or slot >= P
-0x030       PKT_MALFORMED       RC      Length errors and beats outside a packet
-0x034       CPL_DONE            RC      Completions posted with status 0
-0x038       CPL_ABORTED         RC      Completions posted with status 1, 2 or 3
+0x01C       COMMAND_STATUS      RO      [2:0] result of the last COMMAND write, [8] a COMMAND write has run since reset
+0x020       PKT_ACCEPTED        WC      Packets accepted at the header
+0x024       PKT_DUPLICATE       WC      Packets dropped because their bitmap bit was set
+0x028       PKT_UNMATCHED       WC      Packets whose chunk ID matched no armed context
+0x02C       PKT_RANGE           WC      Packets with rank >= N or slot >= P
+0x030       PKT_MALFORMED       WC      Length errors and beats outside a packet
+0x034       CPL_DONE            WC      Completions posted with status 0
+0x038       CPL_ABORTED         WC      Completions posted with status 1, 2 or 3
 0x100+4c    CTX_STATE[c]        RO      [1:0] state (0 idle, 1 armed, 2 draining, 3 posting), [16:8] packets counted
 0x140+4c    CTX_CHUNK[c]        RO      [23:0] chunk ID, [29:24] N-1, [31:30] P-1
 ==========  ==================  ======  ===========================================================
 
-RC counters are 32 bits and wrap. A write of any value clears the counter.
-ARM_CHUNK and ARM_SIZE are plain registers, reset to 0. A write of
-COMMAND runs the operation with the current ARM_CHUNK and ARM_SIZE.
+WC counters are 32 bits and wrap. A write of any value clears the counter,
+and a read does not clear it. ARM_CHUNK and ARM_SIZE are plain registers,
+reset to 0, and their bits outside the fields read 0 and are ignored. A write
+of COMMAND runs the operation with the current ARM_CHUNK and ARM_SIZE. After a
+context returns to idle, its CTX_CHUNK and the count in its CTX_STATE keep
+their values until the context's next accepted arm.
 
 4.1 Arm and abort
 -----------------
@@ -302,9 +345,10 @@ that slot's sums from +0.0.
 A length error is a new ``lrx_sop`` before the eighth beat, a beat with
 ``lrx_eop`` before the eighth beat, or an eighth beat without ``lrx_eop``.
 It counts once as malformed. If the packet had been accepted, its context
-is aborted with status 2; beats after the error that carry no ``lrx_sop``
-are dropped. A new ``lrx_sop`` always starts a new packet. A beat that
-arrives with no packet open is dropped and counted as malformed.
+is aborted with status 2. After a length error, beats without ``lrx_sop``
+are dropped uncounted up to the next ``lrx_sop``. A new ``lrx_sop`` always
+starts a new packet. Any other beat that arrives with no packet open is
+dropped and counted as malformed.
 
 When N x P packets of a context have been counted, the context drains. Its
 ``8*P`` beats stream out, then its completion with status 0 is posted, and
@@ -321,8 +365,9 @@ Abort in the cycle in which the last packet is counted      The abort wins: stat
 Drain read and accumulate in one bank in one cycle          Never happens; the drain issuer skips the bank that takes the beat
 Read and write of one SRAM word in one cycle                The read takes the value being written (bypass)
 Counter clear in a cycle with an event                      The counter reads 1 afterwards
-Read and write pending together on AXI4-Lite                The write runs first
+Read and write pending together on AXI4-Lite                A write whose AW or W handshake comes no later than the read's AR handshake runs first. For a read accepted earlier the order is free
 Two packets for one bitmap word in consecutive cycles       The second sees the first one's bit
+Abort and a link-reset cut of the context's packet          Either may act first. The completion has status 1, or status 3 and the abort gives result 4
 ==========================================================  =====================================================================
 
 7. Resets
@@ -339,7 +384,9 @@ While any logic behind a port is in reset the port accepts nothing:
 ``eg_tvalid`` and ``cpl_valid`` are low. ``eg_flush`` and ``csr_flush``
 are high while their side is in reset. The DMA engine drops an open chunk
 when ``eg_flush`` is high, and the AXI4-Lite master ends its unanswered
-accesses with an error when ``csr_flush`` is high. ``csr_aclk`` keeps
+accesses with an error when ``csr_flush`` is high. A core reset also voids
+every completion not yet accepted on ``cpl_``, so the DMA engine drops every
+chunk whose completion it has not received. ``csr_aclk`` keeps
 running through a reset, and each of its phases lasts at least one
 ``clk_core`` period.
 

@@ -61,7 +61,7 @@ Contributors N                                        1 or 2    1 to 64
 Packet slots P                                        1         1 to 4
 Drain commands per slot                               2         8
 Packets between match and last launch slot            3         2
-Egress credits (``EGR_DEPTH``)                        2         20
+Egress credits (``EGR_DEPTH``)                        2         21
 Completion queue (``CPLQ_DEPTH``)                     1         4
 ====================================================  ========  ===========
 
@@ -166,7 +166,7 @@ Item                                                LANES = 4     LANES = 2
 Word groups per beat (SRAMs per group)              4 (2)         8 (1)
 Last write, cycles after the station                8             12
 Cycles between launches, at least                   1             2
-Cycles between drain commands, at least             1             2
+Cycles between drain commands, at least             1             1
 Contexts, N, P                                      2, 2, 1       2, 2, 1
 Rows of one context in bank 0                       2             2
 ==================================================  ============  ============
@@ -205,7 +205,9 @@ The model leaves out banks 1 to 3, which see the same relative timing, and P
 above 1. It leaves out drain commands without data, which read no SRAM and
 reach the return register at the same offset (the protocol model carries
 them), the FP32 arithmetic and rounding, the return chain after the return
-register, and the egress, whose credits are a free input.
+register, and the egress, whose credits are a free input. Its ``LANES = 2``
+runs issue at most one drain command every second cycle, slower than the
+block, and keep one drain row.
 
 3. Runs
 =======
@@ -269,10 +271,12 @@ RTL must follow.
 8. The return register takes a bank's drain row in the cycle after its last
    group is selected. Drain commands for beats b and b+4 can reach a bank 4
    cycles apart, so a later load needs a separate drain row per drain.
-9. With ``LANES = 2`` the drain issuer sends at most one drain command every
-   second cycle, as the launch register does. At one per cycle the drains of
-   beats b and b+4 reach a bank 4 to 7 cycles apart, while a row takes 8
-   cycles to select.
+9. With ``LANES = 2`` the drain issuer sends one drain command per cycle, as
+   with ``LANES = 4``. The drains of beats b and b+4 then reach a bank at
+   least 4 cycles apart, while a row takes 8 cycles to select, so a single
+   drain row can mix them (C2). The bank therefore selects and rounds a row
+   in two sections of four word groups, each serving one drain at a time, and
+   holds the first section until the second is rounded.
 
 5. Drain gap and bypass reach
 =============================
