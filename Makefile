@@ -135,7 +135,7 @@ ir-sram-fails:
 
 signoff:
 	SCAN_SIM_STAGE=6_final scripts/ci.sh signoff-rct_bank=signoff-rct_bank signoff-rct_ingress=signoff-rct_ingress \
-	  signoff-rct_bank_eco=signoff-rct_bank_eco signoff-rct_ingress_eco=signoff-rct_ingress_eco signoff-rct_top=signoff-rct_top flat=flat metrics=metrics scan-sim=scan-sim \
+	  signoff-rct_bank_eco=signoff-rct_bank_eco signoff-rct_ingress_eco=signoff-rct_ingress_eco signoff-rct_top=signoff-rct_top top-floorplan-check=top-floorplan-check flat=flat metrics=metrics scan-sim=scan-sim \
 	  reset-x=reset-x ir-sram=ir-sram
 
 .PHONY: signoff-rct_bank signoff-rct_ingress signoff-rct_bank_eco signoff-rct_ingress_eco signoff-rct_top
@@ -146,7 +146,7 @@ signoff:
 
 HANDOFF := build/handoff
 
-handoff: bank-views ingress-views top-eco-final
+handoff: bank-views ingress-views top-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for level in rct_bank rct_ingress; do \
 	  mkdir -p $(HANDOFF)/$$level; \
@@ -157,7 +157,9 @@ handoff: bank-views ingress-views top-eco-final
 	done
 	mkdir -p $(HANDOFF)/rct_top
 	cp build/rct_top_final/6_final.gds build/rct_top_final/6_final.v build/rct_top_final/6_final.spef \
-	   build/rct_top_final/6_final.def constraints/rct_top.sdc $(HANDOFF)/rct_top/
+	   build/rct_top_final/6_final.def build/rct_top/views/rct_top.lef build/rct_top/views/rct_top_ss.lib \
+	   build/rct_top/views/rct_top_tt.lib build/rct_top/views/rct_top_ff.lib constraints/rct_top.sdc \
+	   $(HANDOFF)/rct_top/
 	ls -l $(HANDOFF)/*
 
 .PHONY: handoff

@@ -153,6 +153,9 @@ VIEWS_DIR_bank  := build/rct_bank_eco
 # and the ingress's from its own (target ingress-eco)
 VIEWS_FROM_ingress := ingress-eco
 VIEWS_DIR_ingress  := build/rct_ingress_eco
+# and the top's hand-off views from its layout of record (target top-eco-final)
+VIEWS_FROM_top := top-eco-final
+VIEWS_DIR_top  := build/rct_top_final
 
 $(eval $(call flow_level,rct_bank,bank,build/rct_bank,))
 $(eval $(call flow_level,rct_bank,bank-lanes2,build/rct_bank-lanes2,LANES=2))
