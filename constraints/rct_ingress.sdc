@@ -192,10 +192,13 @@ if {$mode eq "shift"} {
 # without clock latency, and has no hold check: the capturing side samples
 # through a synchronizer or reads data that a synchronized pointer qualifies.
 
-# link_rst_n is asynchronous: it clears the link side and, through the
-# reset synchronizers on each clock, releases both sides of the buffer. In
-# shift the tester holds it with the other inputs, 3.0 ns from the clock.
+# link_rst_n is asynchronous: it clears the link side through the reset
+# synchronizer on clk_link, and the read side samples it as data in a
+# two-stage synchronizer on clk_core. The input delay only gives that first
+# stage's D pin a start point; the bound is the maximum delay. In shift the
+# tester holds it with the other inputs, 3.0 ns from the clock.
 if {$mode ne "shift"} {
+  set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
   set_max_delay 1111 -ignore_clock_latency -from [get_ports link_rst_n]
   set_false_path -hold -from [get_ports link_rst_n]
 }

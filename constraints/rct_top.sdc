@@ -179,6 +179,11 @@ if {$mode eq "shift"} {
 # synchronizers are bypassed and the tester holds both resets with the other
 # inputs, 3.0 ns from the clock.
 if {$mode ne "shift"} {
+  # The input delays only give the ingress's read-side synchronizer, which
+  # samples the combined link reset as data, a start point; the bound is
+  # the maximum delay
+  set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+  set_input_delay {*}$link_outside 0 [get_ports rst_link_n]
   set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
   # Asynchronous reset assertion: no hold relation to any clock
   set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
