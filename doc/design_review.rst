@@ -28,8 +28,8 @@ models, the testbench and reading the RTL.
        8 egress beats were stale. Every completion by a slot-0 packet failed
        the same way.
      - Serious
-     - A packet counts only when its last launch slot has been launched. The
-       first drain of a context waits ``DRAIN_GAP = 5`` cycles, derived from
+     - The first drain of a context waits ``DRAIN_GAP = 5`` cycles after the
+       completing packet's last launch slot has been launched, derived from
        the bank pipeline (specification, section 3.5).
      - Bank pipeline model in *Kaitaia-RCT Protocol Models*. Testbench case
        completing a context with a slot-0 packet at exactly the gap.
@@ -58,10 +58,12 @@ models, the testbench and reading the RTL.
        lost that packet. Context 7 never reached N x P and kept its chunk ID
        armed until a core reset.
      - Serious
-     - Software can abort an armed context, which posts an aborted completion
-       once its accepted beats have been launched (section 5.2).
+     - Software can abort an armed context, which gives up a packet of the
+       context still open and posts an aborted completion once the beats
+       already launched have passed the launch stage (section 5.2).
      - Testbench link reset run with a packet queued behind the cut one,
-       then the abort.
+       then the abort. Run ``abort`` with a packet of the context still open
+       at the abort.
    * - R5
      - Context 3 was draining chunk A with ``eg_tready`` low when chunk B was
        armed on it. B restarted slot-0 rows from +0.0, A streamed B's partial
@@ -214,16 +216,23 @@ models, the testbench and reading the RTL.
        replays.
    * - B5
      - A header of a completed chunk decided in the two cycles before the
-       completing packet's last slot is launched finds the context still
-       armed. It is counted as a duplicate or range drop where the
-       specification counts it as unmatched. Only the counters differ.
+       completing packet's last slot was launched found the context still
+       armed. It was counted as a duplicate or range drop where the
+       specification counts it as unmatched. Only the counters differed.
      - Minor
-     - Open. The fix is to apply the completion at stage 4 as B1 does for
-       errors, which moves the counting point of the plan.
-     - Not covered.
+     - A packet is counted while its last slot is in stage 4, where B1's
+       errors act, so the context leaves the armed state before any later
+       header is decided (sections 3.5 and 5.1).
+     - Testbench run ``drain_gap``, a header of the completed chunk right
+       behind the completing packet.
    * - B6
-     - A beat in the buffer's read register at a link reset is lost, and its
-       packet is reported as cut (status 3) even when it was the last beat.
+     - A beat in the buffer's read register at a link reset was lost, and its
+       packet was reported as cut (status 3) even when it was the last beat.
+       A header that had ended a short packet was counted nowhere.
      - Minor
-     - Open. The context ends with status 3 and no data either way.
-     - Not covered.
+     - A link reset loses only the beats that have not reached the read
+       register when the read side enters reset. A beat in the read register
+       is handled as if no reset had come, and the cut takes effect after it
+       (section 6.1).
+     - Testbench run ``reset_link``, link resets behind a short packet whose
+       ending header waits in the read register.

@@ -308,7 +308,9 @@ Offset      Name                Access  Fields
 0x030       PKT_MALFORMED       WC      Length errors and beats outside a packet
 0x034       CPL_DONE            WC      Completions posted with status 0
 0x038       CPL_ABORTED         WC      Completions posted with status 1, 2 or 3
-0x100+4c    CTX_STATE[c]        RO      [1:0] state (0 idle, 1 armed, 2 draining, 3 posting), [16:8] packets counted
+0x100+4c    CTX_STATE[c]        RO      [1:0] state (0 idle, 1 armed, 2 draining, 3 posting), [16:8] packets counted,
+                                        those that ended whole while the context was armed (a packet still open at an
+                                        abort never counts)
 0x140+4c    CTX_CHUNK[c]        RO      [23:0] chunk ID, [29:24] N-1, [31:30] P-1
 ==========  ==================  ======  ===========================================================
 
@@ -329,9 +331,12 @@ checked in that order. An accepted arm clears the context's four
 bitmap-valid flags and its packet count and sets it to armed.
 
 An abort of an armed context posts a completion with status 1 and no data
-once the context's beats already accepted have been launched. An abort of a
-context that is not armed is refused with result 4. An operation code other
-than 1 or 2 gives result 5.
+once the context's beats already launched have passed the launch stage. A
+packet of the context that is still open at the abort is given up. Its
+remaining beats are never summed into the context, even if the context is
+armed again before they arrive (section 5). An abort of a context that is not
+armed is refused with result 4. An operation code other than 1 or 2 gives
+result 5.
 
 5. Packet handling
 ==================
@@ -354,6 +359,13 @@ When N x P packets of a context have been counted, the context drains. Its
 ``8*P`` beats stream out, then its completion with status 0 is posted, and
 the context returns to idle once the DMA engine has accepted the completion.
 
+The rest of a packet whose context was aborted while the packet was open is
+handled like a packet dropped at its header. The packet still takes its 8
+launch slots, and the rest is summed into no context. A length error in it
+counts once as malformed, and neither a length error nor a link reset in it
+aborts a context. It counts in no other counter, because its header was
+already counted as accepted.
+
 6. Requests that meet
 =====================
 
@@ -375,7 +387,7 @@ Abort and a link-reset cut of the context's packet          Either may act first
 
 Both resets are asynchronous and active low. ``rst_core_n`` resets the core
 and register domains and holds the link side of the elastic buffer in reset.
-``rst_link_n`` resets the link side only. The minimum lengths are 16
+``rst_link_n`` resets the elastic buffer only. The minimum lengths are 16
 ``clk_core`` cycles for ``rst_core_n`` and 8 ``clk_link`` cycles for
 ``rst_link_n``.
 
@@ -390,7 +402,10 @@ chunk whose completion it has not received. ``csr_aclk`` keeps
 running through a reset, and each of its phases lasts at least one
 ``clk_core`` period.
 
-After ``rst_link_n`` alone, the core side drops the rest of a packet that
-was cut off. If that packet had been accepted, its context is aborted with
-status 3. Packets still queued in the elastic buffer are lost, and their
-contexts wait for a software abort.
+After ``rst_link_n`` alone, the read side of the elastic buffer enters reset
+on the second or third ``clk_core`` edge after ``rst_link_n`` falls. Beats
+that have not reached the buffer's read register by then are lost, and their
+contexts wait for a software abort. A beat in the read register is kept and
+handled as if no reset had come, and the cut takes effect after it. The core
+side drops the rest of a packet that is still open then, and if that packet
+had been accepted, its context is aborted with status 3.

@@ -28,11 +28,12 @@ specification: the bitmap word is read together with the bitmap-valid flag in
 cycle 3 (section 4), the word and the context state are tested in cycle 4, and
 the word is written in cycle 5. Accepted
 packets wait for their last launch slot, which either counts the packet or,
-for a length error, aborts the context with the malformed status. The drain
-issuer takes completed and aborted contexts one at a time and spends one
-egress credit per command. The egress FIFO returns the credits and holds back
-an entry with a completion while the completion queue is full. A context
-returns to idle when its completion is accepted.
+for a length error, aborts the context with the malformed status, unless the
+context has given the packet up (section 4, rule 3). The drain issuer takes
+completed and aborted contexts one at a time and spends one egress credit per
+command. The egress FIFO returns the credits and holds back an entry with a
+completion while the completion queue is full. A context returns to idle when
+its completion is accepted.
 
 In each cycle at most one of these happens: a header arrives, the oldest
 accepted packet reaches its last launch slot (whole or short), the head of the
@@ -78,9 +79,9 @@ The properties below are checked in every reachable state or transition.
 Property     Check
 ===========  ================================================================================
 Ownership    A chunk ID matches at most one armed context. A packet is accepted only while
-             its context is armed and in the arming that it matched, it is summed once,
-             into the row of its own slot, and no packet is launched for a context that has
-             completed. A context is never armed while a message for it is in flight.
+             its context is armed and in the arming that it matched, and it is summed once,
+             into the row of its own slot. A context is never armed while a bitmap write of
+             its own, or a drain, egress entry or completion for it, is in flight.
 Data         Each drain command finds its row holding exactly the ranks accepted for it,
              which are ranks 0 to N-1. A duplicate is dropped exactly when its rank was
              accepted before. The first accepted packet of a slot starts an empty row and no
@@ -88,9 +89,11 @@ Data         Each drain command finds its row holding exactly the ranks accepted
              context is armed its bitmap word equals the accepted ranks.
 Order        The beats of a chunk leave the egress in order with no other beat between
              them. A completion is posted only for a posting context, after all of its
-             beats for status 0 and after none for the other statuses. A completion without
-             data is never issued while an accepted packet of its context is still to be
-             launched.
+             beats for status 0 and after none for the other statuses. A packet lands only
+             in the context and arming that accepted it, and only while that context is
+             armed. A completion without data is never issued while a header of its context
+             is in the bitmap write stage, and an arm never finds a packet that its context
+             still claims.
 Credits      Credits and egress FIFO entries always add up to ``EGR_DEPTH``.
 Deadlock     No state has only moves that return to itself (Rumur's stuttering check), and
              from every state all contexts can return to idle with the launch queue, egress
@@ -102,9 +105,10 @@ a state that does not expect it stops the run. Covers show that the runs reach
 a header tested against the write of the header one cycle ahead and two cycles
 ahead, a header dropped at the test because its context was aborted or
 completed, an abort in the cycle of the last count, an abort with an accepted
-packet still to launch, an arm refused in the cycle in which its context
-returns to idle, each kind of arm refusal, and a chunk ID armed on a second
-context while the first still drains it.
+packet still to launch, a packet given up by its context reaching its last
+launch slot, also after the context has been armed again, an arm refused in
+the cycle in which its context returns to idle, each kind of arm refusal, and
+a chunk ID armed on a second context while the first still drains it.
 
 1.4 Left out
 ------------
@@ -219,19 +223,19 @@ time of the checker, liveness proof included.
 =======================  ========================================  ======  ========  ===========  =====
 Run                      Constants changed                         Result  States    Rules fired  Time
 =======================  ========================================  ======  ========  ===========  =====
-protocol                 (none)                                    pass    163,611   13,615,663   98 s
-pipeline_lanes4          (none)                                    pass    44,546    168,248      8 s
-pipeline_lanes2          ``LANES = 2``                             pass    108,446   334,944      22 s
-pipeline_lanes4_gap4     ``DRAIN_GAP = 4``                         pass    44,128    167,540      8 s
+protocol                 (none)                                    pass    317,530   26,195,565   139 s
+pipeline_lanes4          (none)                                    pass    44,546    168,248      4 s
+pipeline_lanes2          ``LANES = 2``                             pass    108,446   334,944      16 s
+pipeline_lanes4_gap4     ``DRAIN_GAP = 4``                         pass    44,128    167,540      4 s
 pipeline_lanes4_gap1     ``DRAIN_GAP = 1``                         pass    42,356    165,604      5 s
-pipeline_beat_lanes4     ``GAP_PER_BEAT = true``                   pass    510,454   1,971,956    91 s
-pipeline_beat_lanes2     ``GAP_PER_BEAT = true``, ``LANES = 2``    pass    675,214   2,199,456    199 s
+pipeline_beat_lanes4     ``GAP_PER_BEAT = true``                   pass    510,454   1,971,956    65 s
+pipeline_beat_lanes2     ``GAP_PER_BEAT = true``, ``LANES = 2``    pass    675,214   2,199,456    142 s
 pipeline_beat_gap4       ``GAP_PER_BEAT = true``,                  C1      16 steps               <1 s
                          ``DRAIN_GAP = 4``
-pipeline_lanes2_pace1    ``LANES = 2``, ``DRAIN_PACE = 1``         C2      46 steps               <1 s
+pipeline_lanes2_pace1    ``LANES = 2``, ``DRAIN_PACE = 1``         C2      46 steps               1 s
 pipeline_late_load       ``LOAD = GROUPS + 2``                     C3      28 steps               <1 s
-protocol_flag_cycle2     ``FLAG_CYCLE = 2``                        C4      10 steps               <1 s
-protocol_no_recheck      ``RECHECK_AT_TEST = false``               C5      9 steps                1 s
+protocol_flag_cycle2     ``FLAG_CYCLE = 2``                        C4      9 steps                <1 s
+protocol_no_recheck      ``RECHECK_AT_TEST = false``               C5      7 steps                <1 s
 =======================  ========================================  ======  ========  ===========  =====
 
 The last five runs stop on the violation named in section 6. Their steps are
@@ -239,7 +243,7 @@ the rule firings in the trace that Rumur reports. Each is one cycle, except the
 drain issuer's start in the protocol model, which takes no time. A trace can
 differ by a few steps from run to run, because two threads search the states
 in a varying order. The whole of
-``make model`` took 7 min 46 s of wall time, compilation included.
+``make model`` took 6 min 34 s of wall time, compilation included.
 
 4. Rules fixed by the models
 ============================
@@ -257,8 +261,11 @@ RTL must follow.
 2. The test in cycle 4 drops a header whose context has left the armed state
    since its match, through an abort, a length error or the last count. Such a
    header is counted as unmatched.
-3. A completion without data is issued only when no accepted packet of its
-   context is in the bitmap write stage or still to reach its last launch slot.
+3. A context that leaves the armed state, by an abort, a length error or its
+   last count, gives up at once every packet that it accepted whose last
+   launch slot has not yet come. That slot then lands in no context, even
+   after the context has been armed again. A completion without data is
+   issued only when no header of its context is in the bitmap write stage.
 4. A header matched in the cycle of an arm sees the context as it was before
    the arm, so it is unmatched.
 5. An abort in the cycle of a length error in one of the context's packets wins
@@ -332,9 +339,9 @@ C4    Duplicate packet accepted (flag sampled in cycle      A short packet of th
                                                             short packets of one and two beats.
 C5    Launch for a context that has completed (no state     Abort an armed context while a header for it is in
       check at the test). A header is matched while its     the header decision, sweeping the abort over the
-      context is armed, the context is aborted, its         cycles around the header, then arm the context
-      completion without data is issued, and the header     with a new chunk and complete it. Expected: the
-      is then accepted and launched.                        packet is either launched before the status-1
-                                                            completion or dropped as unmatched, and the new
-                                                            chunk's data equal the reference model.
+      context is armed, the context is aborted, and the     cycles around the header, then arm the context
+      header is still accepted at the test. Its last        with a new chunk and complete it. Expected: the
+      launch slot then lands in the aborted context.        header is either accepted or dropped as unmatched,
+                                                            and the new chunk's data equal the reference
+                                                            model.
 ====  ====================================================  ====================================================

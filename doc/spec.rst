@@ -157,10 +157,12 @@ the buffer's read side, short ones filled with empty slots before the next
 header is read, so two headers are at least 8 cycles apart and the first one's
 bitmap write (cycle 5) has landed before the second one's read (cycle 3). The
 plan's bitmap write-to-read bypass is therefore not built. The context must
-still be armed in cycle 4, so an abort reaches every header not yet decided. A
-length error takes its context out of the armed state while the short packet's
-last slot is in stage 4, one cycle before any later header can be decided. Any cycle added on this path
-breaks the limit.
+still be armed in cycle 4, so an abort reaches every header not yet decided.
+An accepted packet acts on its context while its last launch slot is in
+stage 4. A whole packet is counted there, and a length error or link cut
+aborts the context there. A context that this count completes or this error
+aborts leaves the armed state at the end of that cycle, before any later
+header can reach stage 4. Any cycle added on this path breaks the limit.
 
 3.4 Bank pipeline
 -----------------
@@ -207,12 +209,14 @@ SRAM is read twice in one cycle.
 3.5 Drain gap
 -------------
 
-A packet is counted when its last launch slot has been launched. The first
-drain command of a context is issued no earlier than ``DRAIN_GAP`` cycles after
-the completing packet's last beat was in the launch register. The table
-derives the gap. L is the cycle in which a beat of the completing packet is in
-the launch register, and L' the cycle in which a drain command for the same
-beat is.
+A packet is counted when its last launch slot is in stage 4 (section 3.3), two
+cycles before that slot is launched. The first drain command of a context is
+issued no earlier than ``DRAIN_GAP`` cycles after the completing packet's last
+beat was in the launch register. The earlier count does not shorten the gap,
+because the drain issuer holds the context while that slot is in stage 5, in
+the launch register and for one cycle after it. The table derives the gap. L
+is the cycle in which a beat of the completing packet is in the launch
+register, and L' the cycle in which a drain command for the same beat is.
 
 =====================================================  ========================
 Event                                                  Cycle
@@ -306,14 +310,19 @@ below.
 State        Code         Left when
 ===========  ===========  ======================================================
 idle         0            An arm is accepted (to armed)
-armed        1            N x P packets are counted, or the context is aborted
-                          (to draining)
+armed        1            N x P packets are counted (the last with its last
+                          slot in stage 4), or the context is aborted (to
+                          draining)
 draining     2            Its last drain command is issued (to posting)
 posting      3            ``egr_posted`` names the context (to idle)
 ===========  ===========  ======================================================
 
-Only an armed context matches a chunk ID. A packet that arrives for a chunk
-after its context has left the armed state is therefore dropped as unmatched.
+Only an armed context matches a chunk ID, and the header test in stage 4
+checks the state again, so a header tested after its context has left the
+armed state is dropped as unmatched. A context leaves the armed state in the
+cycle after the last slot of its N x P-th packet is in stage 4, before any
+later header reaches its own stage 4 (section 3.3), so every header behind
+the completing packet is unmatched.
 The order of a header decision against an arm, an abort or a completion of the
 same context is given in *Kaitaia-RCT Ports, Registers and Behaviour*,
 section 6.
@@ -328,10 +337,13 @@ the four bitmap-valid flags and the packet count, stores the chunk ID, N - 1
 and P - 1, and sets the context to armed. The refusal rules and their order
 are given in *Kaitaia-RCT Ports, Registers and Behaviour*, section 4.1.
 
-An abort of an armed context sets its status to aborted. Once every beat of
-the context that was already accepted has been launched, the drain issuer
-sends one drain command without data (``drn_nodata``, ``drn_last`` and hop 0).
-It passes the banks and reaches the egress as a completion with no beats.
+An abort of an armed context sets its status to aborted. One cycle after the
+context leaves the armed state, the launch stage gives up a packet of the
+context that is still open, and the rest of that packet is launched into no
+context. Once the context's beats already launched have passed the launch
+register, the drain issuer sends one drain command without data
+(``drn_nodata``, ``drn_last`` and hop 0). It passes the banks and reaches the
+egress as a completion with no beats.
 
 5.3 Packets and errors
 ----------------------
@@ -376,7 +388,8 @@ Internal reset      Source                                  Synchronized on
 ``core_rst_n``      ``rst_core_n``                          ``clk_core``, two stages
 ``csr_rst_n``       ``core_rst_n``                          ``clk_csr``, two stages
 ``link_rst_n``      ``rst_link_n`` AND ``rst_core_n``       ``clk_link`` in the ingress, two stages,
-                                                            and ``clk_core`` for the read side
+                                                            and ``clk_core`` for the read side, two
+                                                            stages on assertion and release
 ==================  ======================================  =======================================
 
 ``rst_core_n`` resets the core and register domains and, through
@@ -386,13 +399,22 @@ because the bitmap-valid flags are cleared and a context is armed again before
 use.
 
 ``rst_link_n`` alone resets the link side of the elastic buffer (write pointer,
-credit counter, ``lrx_ready``). The core side sees it through its own reset
-synchronizer on ``clk_core``, which holds the read side in reset, so the read
-pointer is zero from the assertion until the read side leaves reset after the
-link side does. If a packet was being read when the reset came, its remaining
-launch slots are filled empty and, if it had been accepted, its context is
-aborted with status 3 (cut by a link reset). Packets still queued in the buffer
-are lost, and their contexts wait for a software abort.
+credit counter, ``lrx_ready``) at once. The read side samples ``link_rst_n``
+through a two-stage synchronizer on ``clk_core`` and enters reset on the second
+or third ``clk_core`` edge after ``rst_link_n`` falls. Its assertion is
+synchronous as well as its release, because the read side feeds registers of
+the core reset domain and must change only on core edges. In reset the read
+side holds its read pointer at zero and loads nothing. A core reset puts it in
+reset at once.
+
+A link reset loses the beats that have not reached the elastic buffer's read
+register when the read side enters reset, and the contexts of the packets lost
+wait for a software abort. The read register belongs to the core reset domain. A beat in
+it is kept and handled as if no reset had come, and the cut takes effect after
+it. A packet still open then is cut. Its remaining launch slots are filled
+empty and, if it had been accepted, its context is aborted with status 3 (cut
+by a link reset). The core side acts only on beats in the read register, so a
+beat that it has acted on is never lost part-way.
 
 While logic behind a port is in reset the port accepts nothing, as listed in
 *Kaitaia-RCT Ports, Registers and Behaviour*, section 7. ``eg_flush`` and
@@ -457,10 +479,13 @@ After ``rst_core_n`` rises, ``core_rst_n`` is released on the second
 is released on the second ``clk_csr`` edge after that. The register side is
 released from ``core_rst_n``, so it never starts a command into a core that is
 still in reset. The link side is released on the second ``clk_link`` edge
-after ``link_rst_n`` rises. ``lrx_ready`` rises only when the read side's
-ready flag, synchronized back to ``clk_link``, shows that the core side has
-also left reset, and the credit counter then starts at 16. The AXI4-Lite port is
-therefore the last to open, a few core cycles after the others.
+after ``link_rst_n`` rises, and the read side on the second ``clk_core`` edge
+that samples ``link_rst_n`` high once ``core_rst_n`` is released. ``lrx_ready``
+rises only when the read side's ready flag, synchronized back to ``clk_link``,
+shows that the core side has also left reset, and the credit counter then
+starts at 16. After a core reset ``lrx_ready`` therefore rises 5 to 8 core
+cycles after ``core_rst_n`` is released, about when the AXI4-Lite port opens,
+and either may open first.
 
 7. Elastic buffer
 =================
@@ -544,8 +569,8 @@ Both rates are negligible. The estimate stays above 10^6 years per block as
 long as ``tau / (A - 1)`` stays below 19.6 ps, three times the assumed 6.5 ps.
 The pointer bits are bounded to one core period of skew by the specification's
 ``max_delay``, so a sampled pointer is at worst one step old. The reset
-synchronizers change state only at a reset release, which adds nothing
-measurable.
+synchronizers sample a change only at a reset's release, and the read side's
+also at a link reset's assertion, which adds nothing measurable.
 
 8. Clocks and clock tree
 ========================
