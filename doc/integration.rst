@@ -110,13 +110,23 @@ signed-off layout at each corner and are delivered with the views.
 
 The pin sides are listed below.
 
-============================================  =========================================
-Ports                                         Edge
-============================================  =========================================
-``lrx_*``                                     North, x = 16 to 80 um, M5 and M7
-``eg_*``, ``cpl_*``                           South, x = 448 to 568 um, M5 and M7
-``csr_*``, ``clk_*``, ``rst_*``, ``scan_*``   West, full height, M4 and M6
-============================================  =========================================
+=============================================  =========================================
+Ports                                          Edge
+=============================================  =========================================
+``lrx_*``                                      North, x = 16 to 80 um, M5 and M7
+``eg_*``, ``cpl_*``                            South, x = 511 to 558 um, M5 and M7
+``csr_*``, ``clk_*``, ``rst_*``, ``scan_en``,  West, full height, M4 and M6
+``scan_mode``, ``scan_in[15]``,
+``scan_out[15]``
+``scan_in[14:0]``, ``scan_out[14:0]``          South, each under the partition pin that
+                                               it joins, M5
+=============================================  =========================================
+
+The scan ports of the partitions' chains stand on the south edge, not on
+the west edge with the other test ports, because from the west edge the far
+banks' chain ends missed their functional budget of 500 ps (*Kaitaia-RCT
+Specification*, section 10.3). The block's pin plan puts them on the west
+edge, so this is an open item of the block.
 
 The LEF of ``rct_top`` gives every pin's position and layer, and it is the pin
 order that the link layer and the DMA engine build against.
