@@ -188,9 +188,10 @@ if {$mode ne "shift"} {
   # Asynchronous reset assertion: no hold relation to any clock
   set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 
-  # The ingress takes the combined link reset on a pin that its timing model
-  # leaves without a check, because its own synchronizers time it inside. The
-  # pin exists as a leaf pin only where the ingress is read as its model.
+  # The ingress's timing model checks the combined link reset against both
+  # clocks, at its read-side synchronizer and its link-side reset flops, and
+  # the same one-period bound applies here as inside. The pin exists as a
+  # leaf pin only where the ingress is read as its model.
   set ingress_link_reset [get_pins -quiet u_ingress/link_rst_n]
   if {[llength $ingress_link_reset]} {
     set_max_delay 1111 -ignore_clock_latency -to $ingress_link_reset
