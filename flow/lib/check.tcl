@@ -34,7 +34,8 @@ proc findings_unconstrained {} {
   set channel [open $file]
   foreach line [split [read $channel] \n] {
     set line [string trim $line]
-    if {$line ne "" && ![string match {*unconstrained endpoints*} $line] && $line ni $clock_ports &&
+    if {$line ne "" && ![regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line] &&
+        $line ni $clock_ports &&
         ![bounded_by_max_delay $line]} {
       lappend found "unconstrained endpoint $line"
     }
