@@ -482,6 +482,7 @@ foreach inst [$block getInsts] {
   }
   if {[string match DFF* $master_name] && ![dict exists $on_chain [$inst getName]] &&
       [string map {\\ ""} [$inst getName]] ni $skip &&
+      !([info exists ::scan_exclude] && [scan_excluded [string map {\\ ""} [$inst getName]]]) &&
       [odb::dbStringProperty_find $inst scan_in_pin] eq "NULL"} {
     finding "flop [$inst getName] has no scan path"
   }
