@@ -1234,8 +1234,13 @@ layouts keep the smaller outlines, which route without violations.
 13.3 RTL freeze
 ---------------
 
-The RTL is frozen at commit bcdb1ed, the last change to ``rtl/``. The first
-full pass (runs R1 to R4) called for no RTL change: its misses are in the
+The RTL was frozen at commit bcdb1ed. Four faults, each shown by a failing
+case, changed it after the freeze, and the last change to ``rtl/`` is commit
+8b87991: an abort of a context whose accepted packet is still open, the read
+side's reset reaching the launch registers between ``clk_core`` edges, a
+header lost undecided at a link reset (review row B6), and a header right
+behind a completing packet counted as a duplicate or range drop (review row
+B5). The first full pass (runs R1 to R4) called for no RTL change: its misses are in the
 grid, the clock tree and the constraints. Nor did the first routed top (run
 R10): its misses are in the top's constraints, repair and floorplan, except
 for the gate-level runs from one random start, whose cause is not yet found

@@ -89,7 +89,7 @@ reason = "Gray read and write pointers of the elastic buffer, one bit changing p
 [[crossing]]
 scheme = "reset"
 from   = ["link_rst_n"]
-to     = ["u_ebuf.u_core_rst_sync.stage1", "u_ebuf.u_core_rst_sync.stage2", "u_ebuf.u_link_rst_sync.stage1", "u_ebuf.u_link_rst_sync.stage2"]
+to     = ["u_ebuf.u_core_rst_sync.stage1", "u_ebuf.u_link_rst_sync.stage1", "u_ebuf.u_link_rst_sync.stage2"]
 reason = "the link reset asserts asynchronously on the link side and is released there through a reset synchronizer; the read side samples it through a two-stage synchronizer on clk_core, so that it asserts and releases on a clk_core edge"
 
 [[crossing]]

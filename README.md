@@ -29,26 +29,27 @@ the cells' implant and outline layers left out of the picture: 560.2 x
 region and the egress in the east region, the clock trunk in the south
 channel.*
 
-**Status: not signed off.** Every level has been taken to GDS and through
-`signoff run`, each after a functional ECO on its routed database. The
-partitions of record are the bank R15 with its ECO R15e and the ingress
-R16 with its ECO R16e, built by `make` in a clean clone: `rct_bank-eco`
-and `rct_ingress-eco` give SIGNOFF PASS (28 checks each). The top of
-record is R21c (`runs/2026-12-27-r21.rst`), judged again as R21v with the
-partitions' views of 2dd895f, which carry no driving cell on any input
-(`runs/2026-12-27-r22.rst`): SIGNOFF OPEN, 29 checks passed, and only
-`ir` open under its pending row (3.53% on VDD and 3.35% on VSS against
-2.5%; sign-off counts each SRAM at its Liberty power plus the limits' 2
-mW, and with the SRAMs at the specification's figures alone the top drops
-1.35% and 1.53%, `make ir-sram`). The RTL is frozen at commit bcdb1ed.
-On a replaced machine with an empty `build/`, `make` at b29cc51 wrote the
-bank's ECO database, netlist and timing models as the machine before it
-had, byte for byte, and the four partition sign-off runs gave the verdicts
-above again (R24, `runs/2026-12-27-r23-r24.rst`). A clean `make signoff`
+**Status: not signed off.** Four faults of the ingress partition, each
+shown by a failing case, changed the RTL after its freeze: an abort of a
+context whose accepted packet is still open, the read side's reset reaching
+the launch registers between `clk_core` edges, a header lost undecided at a
+link reset, and a header right behind a completing packet counted as a
+duplicate or range drop (commits 0719432 to 8b87991,
+`runs/2026-12-28-r25.rst`). On a replaced machine with an empty `build/`,
+`make` rebuilt both partitions on that RTL (R25). The bank, whose RTL did
+not change, came out byte for byte as in R23 and R24, and `rct_bank-eco`
+gives SIGNOFF PASS again (29 checks). The ingress is a new layout:
+@INGRESS@. The top has not yet been built on this RTL (R25's top had
+reached @TOPSTAGE@ when this was written). The last top judged by sign-off,
+R21c judged again as R21v (`runs/2026-12-27-r21.rst`,
+`runs/2026-12-27-r22.rst`), carries the ingress of the RTL before the
+mends (bcdb1ed): SIGNOFF OPEN, 29 checks passed, and only `ir` open under
+its pending row (3.53% on VDD and 3.35% on VSS against 2.5%; sign-off
+counts each SRAM at its Liberty power plus the limits' 2 mW, and with the
+SRAMs at the specification's figures alone the top drops 1.35% and 1.53%,
+`make ir-sram`). Its figures below are R21v's. A clean `make signoff`
 takes about 10 hours at the pinned thread counts, most of it in the top's
-six routed rounds, and no session so far has run it to its end (R22, R23
-and R24 were each cut before the top's final round; R24 in its route
-round).
+six routed rounds, and no session so far has run it to its end.
 
 The top's clock balance was closed on its routed extraction. R20 balances
 each trunk entry's latest sink by late arrivals; its ECO R20e read 601.5
@@ -127,9 +128,8 @@ all 14 steps (946 s of steps, 15 min 47 s in all).
 ECO (`signoff/rct_bank_eco.toml`, `signoff/rct_ingress_eco.toml`; the top's
 configuration judges the top after its own ECO), and then the project's own
 checks, and fails if any of them fails. The partitions' views, which the
-top reads, are written from their ECO databases. It takes a few hours and
-runs outside CI. The own checks
-cover what `signoff` does not measure:
+top reads, are written from their ECO databases. It takes about 10 hours
+and runs outside CI. The own checks cover what `signoff` does not measure:
 
 | Target | Check | Limit |
 |---|---|---|
@@ -137,10 +137,12 @@ cover what `signoff` does not measure:
 | `make metrics` | Hold-buffer area per level and in total; SLVT share; utilization per partition | under 10%; at most 32%; 52% bank, 55% ingress |
 | `make scan-sim` | Shift simulation through every chain at every level, flat at the top | every chain returns its pattern |
 | `make reset-x` | Four-state Icarus simulation of the top RTL: no control output unknown after reset, and `lrx_ready` low from the power-on reset's assertion through the second `clk_link` edge after its release | no X |
+| `make top-floorplan-check` | The top's placed layout against the floorplan and scan plan (`scripts/check_floorplan.tcl`, as CI runs it on the bank): pin sides and layers, macros, routing and supply layers, chains | the plan's rules |
 | `make route-faults-check`, `route-faults-fails` | The detailed router's faults as markers in a routed database, and signal or clock nets without wire (`flow/lib/route_faults.tcl`), which the ECO stages and the top's route round count after their detailed route: the parser on the case reports (in CI), and the count on a routed database with one added marker and with one net's wire taken off | no fault |
 
 Each has a `-fails` target that feeds it a bad input and passes only when the
-check fails. The constraints set no clock-path slew limit, so no clock-slew
+check fails; the floorplan check's is `make floorplan-check-fails`, on the
+bank. The constraints set no clock-path slew limit, so no clock-slew
 script is needed; sign-off's own clock-pin slew check applies.
 
 Other targets:
@@ -153,7 +155,8 @@ Other targets:
 | `make trunk-estimates`, `trunk-means` | Each trunk entry's latest sink in a flat run's clock report against the balance's estimate on the tree stage (`trunk-estimates` makes those estimates again by the present measure): the corrections that `flow/rct_top/clock.tcl` gives the balance (`trunk-means-fails`: a cut report must stop it) |
 | `make csr-corners` | The AXI4-Lite ports' worst setup and hold on a routed top stage (`CSR_STAGE`, default `6_final`) read five ways: as the route stage's report reads them (SS and FF in one session, the SPEF read once), with the SPEF read for each corner, in `func` mode, and each corner alone as sign-off reads them (diagnostic; `csr-corners-fails`: an unknown mode must stop it) |
 | `make ir-sram` | The top's power and drop checks of `signoff` with each partition's SRAMs at the specification's figures (diagnostic) |
-| `make handoff` | Hand-off views of every level under `build/handoff` (not final) |
+| `make top-views` | The top's LEF and SS, TT and FF Liberty, written from its layout of record (`build/rct_top_final`) |
+| `make handoff` | Hand-off views of every level under `build/handoff`: GDS, LEF, Liberty, netlist, SPEF and SDC, and the top's DEF (not final) |
 | `make bank-lanes2-synth` | Bank synthesis at `LANES = 2`, for the cell count |
 | `make lanes2-sim` | Five data runs of the bench on a `LANES = 2` copy of the RTL |
 | `make model` | Murphi protocol and pipeline models (needs the `rumur` package; outside CI) |
@@ -250,7 +253,23 @@ earlier runs at the counts that the run table gives.
   route stage's final report also reads the SPEF once, without a corner,
   which takes 3.4 ps of setup and 14.4 ps of hold off those paths; sign-off
   and the ECO stages read it for each corner.
-- Design review rows B5 and B6 (counter-only and link-reset corner cases).
+- The scan ports of the partitions' 15 chains (`scan_in[14:0]`,
+  `scan_out[14:0]`) stand on the top's south edge, under the partition pins
+  that they join, where the plan puts every scan port on the west edge with
+  the AXI4-Lite ports and clocks. From the west edge the far banks' chain
+  ends missed their functional budget of 500 ps (R10: `scan_in[6]` by 82.2
+  ps, `scan_out[10]` by 168.7 ps at SS). The top's floorplan check, which
+  `make signoff` now runs on the top's placed layout, reports each of them
+  (60 findings on R25's placed top, two for each port: edge and layer), and the row `top_floorplan_check` in `signoff/pending` keeps
+  it open. A register near the west edge on each far chain end would meet
+  the budget there; it has not been built.
+- The read side of the elastic buffer stops loading before a write pointer
+  that a link reset cleared can reach it only because `link_rst_n` reaches
+  the read side's synchronizer ahead of the cleared pointer reaching
+  `u_wr_sync`; the layout gives that order, but no constraint holds it. A
+  core reset asserted within the one cycle after a release still reaches
+  the `clk_csr` divider between edges (`runs/2026-12-28-r25.rst`, section
+  2).
 - DRT-1231 (a pin without access point) in the ECO's detailed route, on
   pins with no new cell near them: twice in the ingress's ECO, once in the
   top's hold round (R20t, R20u: `u_egress.entry[1732]/D`) and twice in a
