@@ -16,7 +16,7 @@ columns, add lanes between them, chain ports on the west and east edges.*
 
 ![rct_ingress routed](doc/images/rct_ingress.png)
 
-*`rct_ingress` routed (run R16 with its ECO R16e): 102 x 100 um, the bitmap
+*`rct_ingress` routed (run R25 with its ECO): 102 x 100 um, the bitmap
 register file west of centre, the elastic buffer under the north `lrx_`
 pins.*
 
@@ -38,9 +38,10 @@ duplicate or range drop (commits 0719432 to 8b87991,
 `runs/2026-12-28-r25.rst`). On a replaced machine with an empty `build/`,
 `make` rebuilt both partitions on that RTL (R25). The bank, whose RTL did
 not change, came out byte for byte as in R23 and R24, and `rct_bank-eco`
-gives SIGNOFF PASS again (29 checks). The ingress is a new layout:
-@INGRESS@. The top has not yet been built on this RTL (R25's top had
-reached @TOPSTAGE@ when this was written). The last top judged by sign-off,
+gives SIGNOFF PASS again (29 checks). The ingress is a new layout, and `rct_ingress-eco` and `rct_ingress` give
+SIGNOFF PASS (28 and 27 checks, with the figures recorded anew:
+`record` is not judged in a recording run). The top has not yet been built on this RTL (R25's top had
+routed with 0 violations and was in its ECO round when this was written). The last top judged by sign-off,
 R21c judged again as R21v (`runs/2026-12-27-r21.rst`,
 `runs/2026-12-27-r22.rst`), carries the ingress of the RTL before the
 mends (bcdb1ed): SIGNOFF OPEN, 29 checks passed, and only `ir` open under
@@ -76,33 +77,34 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R13e, R14h |
-| Bench runs passing | 12 of 12 | 12 of 12 at every level | R12e, R13e, R14h |
-| Gate-level runs, top | every run | 24 of 24 | R21v |
-| Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 13, 105 and 109, reasons in `tb/test_plan.rst`) | R14h |
-| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R12e, R13e, R14h |
-| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +19.1 ps / +66.9 ps | R15e, R16e, R21v |
-| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.7 ps / +12.2 ps (SS +32.8 ps; +14.3 ps with the views of 791fd46, R21c) | R15e, R16e, R21v |
-| Shift-mode setup and hold, every level | 0 or more | met (top: +5,927.2 ps setup at SS, +32.8 ps hold at SS, +12.2 ps at FF) | R15e, R16e, R21v |
-| Utilization, bank / ingress (routed) | at least 52% / 55% | 53.14% / 61.08% | `make metrics` on R15e, R16e |
-| Hold-buffer area, bank / ingress / top / total | under 10% | 5.63% / 7.44% / 6.71% / 6.43% | `make metrics` on R15e, R16e, R21c |
-| SLVT share, bank / ingress / top / total | at most 32% | 4.88% / 2.75% / 3.59% / 4.01% | `make metrics` on R15e, R16e, R21c |
-| Published partition latency at SS | inside one 70 ps window each | bank 161.8 to 214.2 ps, ingress 164.3 to 186.9 ps (views without the clock driver); with it 188.7 to 241.0 ps and 193.3 to 216.0 ps | views of R15e, R16e |
+| Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R25 |
+| Bench runs passing | 12 of 12 | 12 of 12 at every level | R25 (sign-off runs; CI at 3192979) |
+| Gate-level runs, top | every run | 24 of 24 (ingress 24 of 24, R25) | R21v |
+| Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 15, 104 and 108, reasons in `tb/test_plan.rst`); ingress 27 / 18, bank 30 / 16 | CI at 3192979; R25 |
+| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R25; CI at 3192979 |
+| Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +20.0 ps / +66.9 ps | R15e and R25, R25, R21v |
+| Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.1 ps / +12.2 ps (SS +32.8 ps; +14.3 ps with the views of 791fd46, R21c) | R15e and R25, R25, R21v |
+| Shift-mode setup and hold, every level | 0 or more | met (ingress: +725.1 ps setup at SS; top: +5,927.2 ps setup at SS, +32.8 ps hold at SS, +12.2 ps at FF) | R15e, R25, R21v |
+| Utilization, bank / ingress (routed) | at least 52% / 55% | 53.14% / 60.87% | `make metrics` on R15e; sign-off's `utilisation_pct` on R25 (`make metrics` needs the top's layout) |
+| Hold-buffer area, bank / ingress / top / total | under 10% | 5.63% / 7.44% / 6.71% / 6.43% (ingress and total of R16e, not measured on R25) | `make metrics` on R15e, R16e, R21c |
+| SLVT share, bank / ingress / top / total | at most 32% | 4.88% / 2.75% / 3.59% / 4.01% (R25's ingress: 3.3% in the flow's final report) | `make metrics` on R15e, R16e, R21c |
+| Published partition latency at SS | inside one 70 ps window each | bank 161.8 to 214.2 ps, ingress 163.2 to 182.6 ps (views without the clock driver); with the driver 188.7 to 241.0 ps and 193.3 to 216.0 ps (R16e) | views of R15e, R25, R16e |
 | Trunk, clock pin to any tap / taps' spread | 250 ps / 30 ps | **528.8** / **176.7** ps at SS (partitions' ports 352.1 to 382.6 ps; the top's small taps up to 528.8 ps) | `make flat` on R21c |
 | Partitions' sink ranges, one window | 70 ps | 63.0 ps at SS, 59.6 ps at FF | `make flat` on R21c |
 | Station registers of neighbouring partitions | 30 ps | 18.0 ps at SS (ingress to bank 0), 15.1 ps at FF | `make flat` on R21c |
-| Clock-pin slew at TT | 60 ps | met at every level | R15e, R16e, R21v |
-| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R16e, R21v |
-| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% (R13e) / **3.53%** (VDD), **3.35%** (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R15e, R13e, R21v; `make ir-sram` on R14h |
-| DRC markers judged | 0 | 0 at every level | R15e, R16e, R21v |
-| LVS and routing | pass | pass at every level | R15e, R16e, R21v |
-| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `make scan-sim` on R15e, R16e, R21c |
+| Clock-pin slew at TT | 60 ps | met at every level (ingress 42.0 ps) | R15e, R25, R21v |
+| Port-register skew, every mode | sign-off's limits | met at every level (the divider 537 ps before the core mean in shift in R10, now on a later tap) | R15e, R25, R21v |
+| Static IR drop, bank / ingress / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.44% / **3.53%** (VDD), **3.35%** (VSS); top with the SRAMs at the specification's figures 1.35% / 1.53% | R15e, R25, R21v; `make ir-sram` on R14h |
+| DRC markers judged | 0 | 0 at every level | R15e, R25, R21v |
+| LVS and routing | pass | pass at every level | R15e, R25, R21v |
+| Scan shift, every chain | pass | all chains of both partitions and all 16 of the routed top, flat | `scripts/scan_sim.py` on R25's partitions; `make scan-sim` on R21c |
 | Four-state reset simulation | no X | pass | `make reset-x` |
 | Flat timing, SS and FF, `func` and `shift` | no violation | setup +26.4 ps at SS; hold +21.7 ps at SS, +6.7 ps at FF | `make flat` on R21c, R15e, R16e |
 | Flat `clk_core` skew, every core sink | 100 ps | 66.4 ps at SS, 59.6 ps at FF | `make flat` on R21c, R15e, R16e |
 | Insertion, `clk_core` / `clk_csr` | 595 / 714 ps | 593.7 / 584.2 ps at SS, 370.2 / 339.8 ps at FF (R20e 601.5 ps, R20w 595.5 ps at SS) | `make flat` on R21c, R15e, R16e |
-| SIGNOFF PASS at every level | required | `rct_bank-eco` R15e, `rct_ingress-eco` R16e: SIGNOFF PASS (again by `make` at 2dd895f, R15y, R16y, and at b29cc51 on a replaced machine, R24); `rct_top` R21v: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R16e, R21v |
+| SIGNOFF PASS at every level | required | `rct_bank-eco` SIGNOFF PASS (R15e; again R24, R25); `rct_ingress-eco` SIGNOFF PASS on the mended RTL (R25); `rct_top` R21v, on the RTL before the mends: SIGNOFF OPEN, 29 passed, `ir` open | R15e, R25, R21v |
 | `clk_csr` against the core mean | within 50 ps | mean 581.5 against 561.8 ps at SS, 337.4 against 344.0 ps at FF (late arrivals, flat) | `make flat` on R21c |
+| Pin sides of the top | plan's sides (scan on the west edge) | **30 of 32 scan ports on the south edge** (the partitions' chain ports); every other port on its side: `make top-floorplan-check`, 60 findings | R25 (placed top) |
 | Power, workload | -- | 283.6 mW at TT (banks 64.67 mW each, ingress 22.8 mW); 119.0 mW with the SRAMs at the specification's figures | R19h; `make ir-sram` on R14h |
 
 ## Building and testing
@@ -226,7 +228,7 @@ earlier runs at the counts that the run table gives.
 - The top chain's first flop (`eg_tdata[24]`) stands in the east region,
   far from `scan_in[15]` on the west edge; that input met its budget in
   R14e, but the stitch does not start near the port.
-- The chain lengths are unbalanced (the ingress link chain holds 4,957 flops
+- The chain lengths are unbalanced (the ingress link chain holds 4,961 flops
   and the top's own 6,018, against 787 to 789 in a bank).
 - The two-state bench's link reset check still leaves out the first link
   edge after the power-on reset. The four-state run (`make reset-x`) now
@@ -234,12 +236,12 @@ earlier runs at the counts that the run table gives.
   the first clock edge, and `make reset-x-fails` shows that check failing on
   a copy whose `lrx_ready` flop clears on `clk_link` only
   (`tb/test_plan.rst`, section 2.3). Both run in CI.
-- Mutant survivors: every survivor at the top (2, 13, 105, 109), in the
-  ingress and in the bank (28, 97, 99, 102, 103) has a written reason in
-  `tb/test_plan.rst` (section 6). The top's 93 is now caught by the drain
-  under sustained load (section 3.2) and the bank's 23 by a carry near the
-  top exponent (section 3.3, bank 29 of 30). The partitions' sign-off runs
-  of this session used the bench before the carry case.
+- Mutant survivors: the top's (2, 15, 104, 108, CI at 3192979), the
+  ingress's (5, 6, 28, 93, 98) and the bank's (97, 99, 102, 103, R25) have
+  written reasons in `tb/test_plan.rst` (section 6). One is open: the
+  ingress's 5, the first stage of the read side's reset synchronizer never
+  reset, can raise `lrx_ready` one `clk_link` cycle early after a core
+  reset, and the bench does not check that cycle.
 - The route stage's and the ECO stages' sessions load SS and FF together,
   and there the divided clock `clk_csr` and the forwarded `csr_aclk` take
   the other corner's delays: on R24's routed top the `csr_` ports read
@@ -312,4 +314,10 @@ earlier runs at the counts that the run table gives.
   (`runs/2026-12-27-r23-r24.rst`). `make` has not yet built the top to
   sign-off: a clean `make signoff` takes about 10 hours, more than a
   session.
+  R25 ran `make` on the mended RTL on another replaced machine: the bank
+  came out as R23's and R24's byte for byte, the ingress is a new layout,
+  a second pass of both from global placement (after a fix to the flow's
+  design checks) rewrote every database, netlist, GDS and model byte for
+  byte, and the top routed with 0 violations and was in its ECO round at
+  landing (`runs/2026-12-28-r25.rst`).
   `FLOW_DRY_RUN=1 make TARGET` names the stages that a run would redo.
