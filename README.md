@@ -122,8 +122,8 @@ bank's flow through global placement with the floorplan and scan-plan check,
 `signoff run --early` at every level, the routing-fault parser check, and
 the four-state reset simulation with its failing copies (`make reset-x`,
 `make reset-x-fails`). `.ci/run` installs what it needs and
-calls it. From a clean clone of commit 2430c4e, at `THREADS=4`, it passed
-all 14 steps (946 s of steps, 15 min 47 s in all).
+calls it. From a clean clone of commit 0427917, at `THREADS=4`, it passed
+all 14 steps (690 s of steps, 11 min 30 s in all).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
