@@ -1236,7 +1236,7 @@ layouts keep the smaller outlines, which route without violations.
 
 The RTL was frozen at commit bcdb1ed. Four faults, each shown by a failing
 case, changed it after the freeze, and the last change to ``rtl/`` is commit
-8b87991: an abort of a context whose accepted packet is still open, the read
+b1afb6c: an abort of a context whose accepted packet is still open, the read
 side's reset reaching the launch registers between ``clk_core`` edges, a
 header lost undecided at a link reset (review row B6), and a header right
 behind a completing packet counted as a duplicate or range drop (review row

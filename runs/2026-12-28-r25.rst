@@ -3,7 +3,7 @@ Run R25: Four RTL Mends of the Ingress, Rebuilt by ``make``
 ===========================================================
 
 Four faults of the ingress partition, each shown by a failing case, changed
-the RTL after its freeze (commits 0719432, d407fff, 0e0908d and 8b87991).
+the RTL after its freeze (commits 5215a88, e67c870, 54fe228 and b1afb6c).
 The machine had been replaced again, so ``build/`` started empty, and
 ``make`` rebuilt both partitions at the pinned thread counts (bank 6,
 ingress and top 8) and then started the top. The bank's RTL did not change.
@@ -30,20 +30,20 @@ them, where the twelve runs pass (``signoff run signoff/rct_top.toml
        of the command's write response``
      - ``pkt_open`` and ``pkt_accept`` clear in the cycle after their
        context leaves the armed state, and the rest of the packet is
-       launched into no context (0719432). After: 6 core cycles from the
+       launched into no context (5215a88). After: 6 core cycles from the
        abort's B to the completion
    * - The read side's reset clears ``rd_valid`` between ``clk_core``
        edges into registers of the core reset
      - None: a zero-delay simulation cannot show it (section 2)
      - The read side's reset is a two-stage synchronizer of ``link_rst_n``
-       on ``clk_core`` (d407fff)
+       on ``clk_core`` (e67c870)
    * - A header that ended a short packet is lost undecided at a link
        reset (B6)
      - ``reset_link``: reset swept in quarter core periods behind the short
        packet. 21 of 38 timings: ``status 2 with PKT_MALFORMED 1 and
        PKT_UNMATCHED 0``
      - The read register moves to the core reset, a link reset loses only
-       beats not yet in it, and the cut follows a kept beat (0e0908d)
+       beats not yet in it, and the cut follows a kept beat (54fe228)
    * - A header right behind the completing packet is counted as a
        duplicate or range drop (B5)
      - ``drain_gap``: 7 of 8 cases, ``register 024: expected 00000000
@@ -51,12 +51,12 @@ them, where the twelve runs pass (``signoff run signoff/rct_top.toml
        8 of 8
      - Packets are counted with their last slot in stage 4, and the
        context leaves the armed state before a later header reaches stage
-       4 (8b87991)
+       4 (b1afb6c)
 
 The protocol model's rule 3 and order check follow the new abort rule
 (``make model``: the protocol run 317,530 states in 139 s, every run as
 the Protocol Models document lists; ``make model-xfail``: the five
-counterexamples stop on their named violations). CI at 3192979 passed 14
+counterexamples stop on their named violations). CI at 12d7dbc passed 14
 of 14 steps, with mutants at the top 28 of 30 and 18 of 20 (survivors 2,
 15, 104 and 108) and coverage 100% of lines and branches.
 
@@ -86,7 +86,7 @@ rct_clkrst.sv   ``core_running``   core reset                                  t
                                                                                ``core_release``, which a reset could pulse
 ==============  =================  ==========================================  ============================================
 
-After the mends (8b87991) there are none. The read side's registers change
+After the mends (b1afb6c) there are none. The read side's registers change
 only after a ``clk_core`` edge, ``rd_valid`` is in the core reset domain,
 the entry gates decode ``wr_index`` (a copy of the write index without
 reset), and ``core_seen`` (without reset) replaces ``core_running``, so that
@@ -135,7 +135,7 @@ global placement:
   ``link_rst_n`` now reaches as data. On the reading that this endpoint was
   the finding, ``link_rst_n`` was given an input delay of 0 against
   ``clk_link`` in ``func``, and the top's two reset ports likewise
-  (3192979), so that the one-period maximum delay and hold false path
+  (12d7dbc), so that the one-period maximum delay and hold false path
   apply to a clocked path. The finding itself was the report's summary
   line, as the next item shows.
 - The top then stopped on the same finding with ``csr_aclk``, the
@@ -144,7 +144,7 @@ global placement:
   ("endpoints") only, and every earlier run had had two or none. With the
   ingress's new model the pin ``u_ingress/link_rst_n`` carries a setup
   check and is no longer unconstrained, which left ``csr_aclk`` alone. The
-  filter now matches the summary exactly in both numbers (d030098). On the
+  filter now matches the summary exactly in both numbers (870b2e2). On the
   top's placed database the check still reports a real endpoint: with a
   false path from ``lrx_valid`` it gave ``unconstrained endpoint
   u_ingress/lrx_valid`` (a session outside the flow, not committed). Since
@@ -182,7 +182,7 @@ Run                           Verdict and figures (``report.json``)
 The first ingress runs failed ``crossings`` on ``reset/link_rst_n:
 u_ebuf.u_core_rst_sync.stage2: matches no crossing``: the reset entry still
 named the second stage, which the link reset no longer clears, and it now
-names the first stage only (61c09c8). The next runs failed only ``record``
+names the first stage only (2b8c589). The next runs failed only ``record``
 (``excepted_endpoints: 1212, recorded as 1214``), since the figures in
 ``runs/signoff.csv`` were R16's, and the recording runs wrote R25's.
 The ingress's new mutant survivors are the first stages of
@@ -212,7 +212,7 @@ signoff``) ran on the placed top and gave 61 findings: the partitions' 30
 scan ports on the south edge on M5 (edge and layer, two each), and the
 ``clk_csr`` divider flop, which the top's setup leaves out of scan on
 purpose. The check now skips registers that a level's setup leaves out of
-scan (326c94a) and gives the 60 pin findings, which stand pending as
+scan (e5e360b) and gives the 60 pin findings, which stand pending as
 ``top_floorplan_check``.
 
 6. Not run or not checked

@@ -89,10 +89,10 @@ R23     b29cc51     all          partitions, ECO      --         --           --
 R24     b29cc51     rct_bank     sign-off (ECO)       +9.9       0            +7.0       --        0      the same on the next replaced machine: the bank's ECO database, netlist and FF, SS and TT models R23's byte for byte; ``rct_bank-eco`` SIGNOFF PASS (29), ``rct_bank`` SIGNOFF OPEN (27, ``slack`` -0.3 ps under its row) (record R23-R24)
 R24     b29cc51     rct_ingress  sign-off (ECO)       +19.1      0            +6.7       --        0      ``rct_ingress-eco`` SIGNOFF PASS (29), ``rct_ingress`` SIGNOFF PASS (28), as R16e and R16 (record R23-R24)
 R24     b29cc51     rct_top      ECO, routing         -10.9      -30.4        -65.4      --        --     the top by ``make`` after R24's partitions: detailed route 0 violations, the route report R22's; ``make csr-corners`` on it: the ``csr_`` misses are the two-corner session's (+186.6 ps setup at SS, +216.5 ps hold at FF with one corner loaded); its ECO round as R22's (775 cells, 0 faults, 4,494 s); its hold round two trunk pads out, 52 cells, 0 faults (3,593 s); cut in the route round's detailed route, no sign-off (record R23-R24)
-R25     3192979     rct_top      RTL, CI              --         --           --         --        --     four RTL mends of the ingress with their bench cases, each failing before: CI 14 of 14, mutants 28/30 and 18/20 at the top, coverage 100% / 100% (record R25)
-R25     d030098     rct_bank     sign-off (ECO)       +9.9       0            +7.0       --        0      ``make`` on a replaced machine: R23's and R24's bank byte for byte; ``rct_bank-eco`` SIGNOFF PASS (29), ``rct_bank`` SIGNOFF OPEN (27) (record R25)
-R25     61c09c8     rct_ingress  sign-off (ECO)       +20.0      0            +6.1       --        0      the mended ingress: ``rct_ingress-eco`` SIGNOFF PASS (28) and ``rct_ingress`` SIGNOFF PASS (27), recorded anew; drop 0.436%; mutants 27/30 and 18/20 (record R25)
-R25     61c09c8     rct_top      routing              +37.9      0            -77.1      --        --     the top on the mended RTL: detailed route 0 violations (1,744 s); the route report's figures (two corners, SPEF read once); floorplan check 60 findings, the partitions' scan ports on the south edge; in its ECO round at landing (record R25)
+R25     12d7dbc     rct_top      RTL, CI              --         --           --         --        --     four RTL mends of the ingress with their bench cases, each failing before: CI 14 of 14, mutants 28/30 and 18/20 at the top, coverage 100% / 100% (record R25)
+R25     870b2e2     rct_bank     sign-off (ECO)       +9.9       0            +7.0       --        0      ``make`` on a replaced machine: R23's and R24's bank byte for byte; ``rct_bank-eco`` SIGNOFF PASS (29), ``rct_bank`` SIGNOFF OPEN (27) (record R25)
+R25     2b8c589     rct_ingress  sign-off (ECO)       +20.0      0            +6.1       --        0      the mended ingress: ``rct_ingress-eco`` SIGNOFF PASS (28) and ``rct_ingress`` SIGNOFF PASS (27), recorded anew; drop 0.436%; mutants 27/30 and 18/20 (record R25)
+R25     2b8c589     rct_top      routing              +37.9      0            -77.1      --        --     the top on the mended RTL: detailed route 0 violations (1,744 s); the route report's figures (two corners, SPEF read once); floorplan check 60 findings, the partitions' scan ports on the south edge; in its ECO round at landing (record R25)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -163,8 +163,8 @@ clones of b29cc51 on two machines in turn, each with an empty ``build/``,
 at the pinned counts, the partitions' sign-off runs at ``-j 3`` beside the
 top (``runs/2026-12-27-r23-r24.rst``). R25 ran by ``make`` in a clean
 clone on a replaced machine with an empty ``build/``, brought from the
-mends' merge to 61c09c8 as the record describes; its ingress sign-off runs
-of record ran with ``--record`` at 61c09c8 (``runs/2026-12-28-r25.rst``).
+mends' merge to 2b8c589 as the record describes; its ingress sign-off runs
+of record ran with ``--record`` at 2b8c589 (``runs/2026-12-28-r25.rst``).
 C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations

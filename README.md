@@ -34,7 +34,7 @@ shown by a failing case, changed the RTL after its freeze: an abort of a
 context whose accepted packet is still open, the read side's reset reaching
 the launch registers between `clk_core` edges, a header lost undecided at a
 link reset, and a header right behind a completing packet counted as a
-duplicate or range drop (commits 0719432 to 8b87991,
+duplicate or range drop (commits 5215a88 to b1afb6c,
 `runs/2026-12-28-r25.rst`). On a replaced machine with an empty `build/`,
 `make` rebuilt both partitions on that RTL (R25). The bank, whose RTL did
 not change, came out byte for byte as in R23 and R24, and `rct_bank-eco`
@@ -78,10 +78,10 @@ Sign-off figures come from `build/signoff/NAME/report.json` of that run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, `beats_per_kcycle` | at least 1000 | 1000 | bench `test=workload`, R25 |
-| Bench runs passing | 12 of 12 | 12 of 12 at every level | R25 (sign-off runs; CI at 3192979) |
+| Bench runs passing | 12 of 12 | 12 of 12 at every level | R25 (sign-off runs; CI at 12d7dbc) |
 | Gate-level runs, top | every run | 24 of 24 (ingress 24 of 24, R25) | R21v |
-| Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 15, 104 and 108, reasons in `tb/test_plan.rst`); ingress 27 / 18, bank 30 / 16 | CI at 3192979; R25 |
-| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R25; CI at 3192979 |
+| Mutants, all / control, at the top | 85% / 70% | 28 of 30 / 18 of 20 (survivors 2, 15, 104 and 108, reasons in `tb/test_plan.rst`); ingress 27 / 18, bank 30 / 16 | CI at 12d7dbc; R25 |
+| Coverage, lines / branches | at least 90% | 100% / 100% at every level (one exclusion) | R25; CI at 12d7dbc |
 | Setup slack at SS, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +9.9 ps / +20.0 ps / +66.9 ps | R15e and R25, R25, R21v |
 | Hold slack at FF, `rct_bank` / `rct_ingress` / `rct_top` | 0 or more | +7.0 ps / +6.1 ps / +12.2 ps (SS +32.8 ps; +14.3 ps with the views of 791fd46, R21c) | R15e and R25, R25, R21v |
 | Shift-mode setup and hold, every level | 0 or more | met (ingress: +725.1 ps setup at SS; top: +5,927.2 ps setup at SS, +32.8 ps hold at SS, +12.2 ps at FF) | R15e, R25, R21v |
@@ -122,7 +122,7 @@ bank's flow through global placement with the floorplan and scan-plan check,
 `signoff run --early` at every level, the routing-fault parser check, and
 the four-state reset simulation with its failing copies (`make reset-x`,
 `make reset-x-fails`). `.ci/run` installs what it needs and
-calls it. From a clean clone of commit 0427917, at `THREADS=4`, it passed
+calls it. From a clean clone of commit f942125, at `THREADS=4`, it passed
 all 14 steps (690 s of steps, 11 min 30 s in all).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
@@ -236,7 +236,7 @@ earlier runs at the counts that the run table gives.
   the first clock edge, and `make reset-x-fails` shows that check failing on
   a copy whose `lrx_ready` flop clears on `clk_link` only
   (`tb/test_plan.rst`, section 2.3). Both run in CI.
-- Mutant survivors: the top's (2, 15, 104, 108, CI at 3192979), the
+- Mutant survivors: the top's (2, 15, 104, 108, CI at 12d7dbc), the
   ingress's (5, 6, 28, 93, 98) and the bank's (97, 99, 102, 103, R25) have
   written reasons in `tb/test_plan.rst` (section 6). One is open: the
   ingress's 5, the first stage of the read side's reset synchronizer never
