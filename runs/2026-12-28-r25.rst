@@ -204,8 +204,12 @@ at 581.3 ps with 87, 6 and 0 pads), shift 31 (412 hold buffers), global
 route 63, detailed route 1,744 (0 violations), final 94, GDS 15. The route
 stage's own report, two corners in one session with the SPEF read once:
 setup +37.9 ps at SS and hold -77.1 ps at FF, 79,579 instances. The ECO
-round was running when this record landed; the hold, route, trim and
-final rounds and the top's sign-off did not run in this session.
+round (1,870 s) took 74 delay cells off the ``lrx_`` inputs, gave one far
+clock pin a buffer, put in 781 cells in all and routed 8,784 nets again;
+its detailed route went 461, 21 and 0 violations in its last iterations and
+left 0 faults and no net without wire, as R22's and R24's (775 cells). The
+hold round was running when this record landed; the route, trim and final
+rounds and the top's sign-off did not run in this session.
 
 The top's floorplan check (``make top-floorplan-check``, new in ``make
 signoff``) ran on the placed top and gave 61 findings: the partitions' 30

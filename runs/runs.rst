@@ -92,7 +92,7 @@ R24     b29cc51     rct_top      ECO, routing         -10.9      -30.4        -6
 R25     12d7dbc     rct_top      RTL, CI              --         --           --         --        --     four RTL mends of the ingress with their bench cases, each failing before: CI 14 of 14, mutants 28/30 and 18/20 at the top, coverage 100% / 100% (record R25)
 R25     870b2e2     rct_bank     sign-off (ECO)       +9.9       0            +7.0       --        0      ``make`` on a replaced machine: R23's and R24's bank byte for byte; ``rct_bank-eco`` SIGNOFF PASS (29), ``rct_bank`` SIGNOFF OPEN (27) (record R25)
 R25     2b8c589     rct_ingress  sign-off (ECO)       +20.0      0            +6.1       --        0      the mended ingress: ``rct_ingress-eco`` SIGNOFF PASS (28) and ``rct_ingress`` SIGNOFF PASS (27), recorded anew; drop 0.436%; mutants 27/30 and 18/20 (record R25)
-R25     2b8c589     rct_top      routing              +37.9      0            -77.1      --        --     the top on the mended RTL: detailed route 0 violations (1,744 s); the route report's figures (two corners, SPEF read once); floorplan check 60 findings, the partitions' scan ports on the south edge; in its ECO round at landing (record R25)
+R25     2b8c589     rct_top      routing              +37.9      0            -77.1      --        --     the top on the mended RTL: detailed route 0 violations (1,744 s); the route report's figures (two corners, SPEF read once); floorplan check 60 findings, the partitions' scan ports on the south edge; its ECO round 781 cells, 0 faults (1,870 s); in its hold round at landing (record R25)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named

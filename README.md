@@ -41,7 +41,7 @@ not change, came out byte for byte as in R23 and R24, and `rct_bank-eco`
 gives SIGNOFF PASS again (29 checks). The ingress is a new layout, and `rct_ingress-eco` and `rct_ingress` give
 SIGNOFF PASS (28 and 27 checks, with the figures recorded anew:
 `record` is not judged in a recording run). The top has not yet been built on this RTL (R25's top had
-routed with 0 violations and was in its ECO round when this was written). The last top judged by sign-off,
+routed with 0 violations, its ECO round routed again with 0 faults, and it was in its hold round when this was written). The last top judged by sign-off,
 R21c judged again as R21v (`runs/2026-12-27-r21.rst`,
 `runs/2026-12-27-r22.rst`), carries the ingress of the RTL before the
 mends (bcdb1ed): SIGNOFF OPEN, 29 checks passed, and only `ir` open under
@@ -122,8 +122,8 @@ bank's flow through global placement with the floorplan and scan-plan check,
 `signoff run --early` at every level, the routing-fault parser check, and
 the four-state reset simulation with its failing copies (`make reset-x`,
 `make reset-x-fails`). `.ci/run` installs what it needs and
-calls it. From a clean clone of commit f942125, at `THREADS=4`, it passed
-all 14 steps (690 s of steps, 11 min 30 s in all).
+calls it. From a clean clone of commit a5e4f4a, at `THREADS=4`, it passed
+all 14 steps (636 s of steps, 10 min 37 s in all).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
@@ -318,6 +318,6 @@ earlier runs at the counts that the run table gives.
   came out as R23's and R24's byte for byte, the ingress is a new layout,
   a second pass of both from global placement (after a fix to the flow's
   design checks) rewrote every database, netlist, GDS and model byte for
-  byte, and the top routed with 0 violations and was in its ECO round at
-  landing (`runs/2026-12-28-r25.rst`).
+  byte, and the top routed with 0 violations, its ECO round routed again
+  with 0 faults, and it was in its hold round at landing (`runs/2026-12-28-r25.rst`).
   `FLOW_DRY_RUN=1 make TARGET` names the stages that a run would redo.
