@@ -183,6 +183,7 @@ module rct_tb;
     high = core_period - low;
     forever begin
       clk_core = 1'b1;
+      core_rise_time = $realtime;
       #(high);
       clk_core = 1'b0;
       #(low);
@@ -771,6 +772,85 @@ module rct_tb;
         if (release_cycles >= CSR_FLUSH_CYCLES && csr_flush !== 1'b0)
           fail($sformatf("csr_flush high %0d core cycles after the core reset", release_cycles));
       end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // lrx_ready after a core reset
+  // ---------------------------------------------------------------------------
+
+  // core_rst_n is taken as released on the second clk_core edge after
+  // rst_core_n rises, and an edge in the same step as the rise is counted.
+  // That edge may or may not release the synchronizer, so the delay measured
+  // from it can only come out long. A release is not judged when rst_link_n
+  // is low at the rise or falls before lrx_ready rises, or when clk_link is
+  // off its 1.28 ns period meanwhile, because each of them moves the rise.
+  localparam real READY_MIN_CYCLES = 5.0;
+  localparam real READY_MAX_CYCLES = 8.0;
+
+  realtime core_rise_time;
+  bit      ready_watch;
+  realtime ready_release_time;
+  int      ready_checks;
+  real     ready_fastest;
+  real     ready_slowest;
+
+  task automatic run_ready_release();
+    int edges;
+    forever begin
+      @(posedge rst_core_n);
+      if (rst_link_n !== 1'b1 || scan_mode !== 1'b0 || link_period != REFERENCE_LINK)
+        continue;
+      ready_watch = 1;
+      ready_release_time = 0;
+      edges = (core_rise_time == $realtime) ? 1 : 0;
+      while (edges < 2 && ready_watch) begin
+        @(posedge clk_core);
+        edges++;
+      end
+      ready_release_time = $realtime;
+
+      // Still low at the latest cycle
+      while (ready_watch) begin
+        @(posedge clk_core);
+        if (link_period != REFERENCE_LINK)
+          ready_watch = 0;
+        if (ready_watch
+            && $realtime - ready_release_time > READY_MAX_CYCLES * core_period + CLOCK_TOLERANCE) begin
+          fail($sformatf("lrx_ready still low %0.0f core cycles after core_rst_n was released at %0.3f ns",
+                         ($realtime - ready_release_time) / core_period, ready_release_time));
+          ready_watch = 0;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_ready_rise();
+    real delay;
+    forever begin
+      @(posedge lrx_ready or negedge rst_core_n or negedge rst_link_n);
+      if (!ready_watch)
+        continue;
+      ready_watch = 0;
+
+      // Another reset or another clk_link period before the rise
+      if (rst_core_n !== 1'b1 || rst_link_n !== 1'b1 || link_period != REFERENCE_LINK)
+        continue;
+
+      if (ready_release_time == 0) begin
+        fail("lrx_ready rose before core_rst_n was released");
+        continue;
+      end
+      delay = ($realtime - ready_release_time) / core_period;
+      ready_checks++;
+      if (ready_checks == 1 || delay < ready_fastest)
+        ready_fastest = delay;
+      if (ready_checks == 1 || delay > ready_slowest)
+        ready_slowest = delay;
+      $display("READY %0.3f ns: lrx_ready %0.2f core cycles after core_rst_n was released", $realtime, delay);
+      if (delay < READY_MIN_CYCLES - CLOCK_TOLERANCE || delay > READY_MAX_CYCLES + CLOCK_TOLERANCE)
+        fail($sformatf("lrx_ready rose %0.2f core cycles after core_rst_n was released at %0.3f ns, outside %0.0f to %0.0f",
+                       delay, ready_release_time, READY_MIN_CYCLES, READY_MAX_CYCLES));
     end
   endtask
 
@@ -1785,6 +1865,12 @@ module rct_tb;
     aclk_reset_edges = 0;
     aclk_rises = 0;
     test_window = 0;
+    core_rise_time = 0;
+    ready_watch = 0;
+    ready_release_time = 0;
+    ready_checks = 0;
+    ready_fastest = 0;
+    ready_slowest = 0;
 
     fork
       run_core_clock();
@@ -1797,6 +1883,8 @@ module rct_tb;
       run_release_monitor();
       run_aclk_checks();
       run_flush_checks();
+      run_ready_release();
+      run_ready_rise();
       begin
         #(watchdog_us * 1000.0);
         $display("ERROR %0.3f ns run %s: watchdog expired", $realtime, test_name);
@@ -1832,6 +1920,11 @@ module rct_tb;
     repeat (50) @(posedge clk_core);
     if (pending_expectations())
       fail("expected completions left at the end of the run");
+    if (ready_checks == 0)
+      $display("lrx_ready judged after no core reset");
+    else
+      $display("lrx_ready judged after %0d core resets: %0.2f to %0.2f core cycles after core_rst_n was released",
+               ready_checks, ready_fastest, ready_slowest);
     $display("RUN %s done at %0.3f ns, %0d core cycles, %0d link beats", test_name, $realtime,
              core_cycle, beats_total);
     if (errors == 0)
