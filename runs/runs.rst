@@ -93,6 +93,10 @@ R25     12d7dbc     rct_top      RTL, CI              --         --           --
 R25     870b2e2     rct_bank     sign-off (ECO)       +9.9       0            +7.0       --        0      ``make`` on a replaced machine: R23's and R24's bank byte for byte; ``rct_bank-eco`` SIGNOFF PASS (29), ``rct_bank`` SIGNOFF OPEN (27) (record R25)
 R25     2b8c589     rct_ingress  sign-off (ECO)       +20.0      0            +6.1       --        0      the mended ingress: ``rct_ingress-eco`` SIGNOFF PASS (28) and ``rct_ingress`` SIGNOFF PASS (27), recorded anew; drop 0.436%; mutants 27/30 and 18/20 (record R25)
 R25     2b8c589     rct_top      routing              +37.9      0            -77.1      --        --     the top on the mended RTL: detailed route 0 violations (1,744 s); the route report's figures (two corners, SPEF read once); floorplan check 60 findings, the partitions' scan ports on the south edge; its ECO round 781 cells, 0 faults (1,870 s); in its hold round at landing (record R25)
+M3      79e7ab6     rct_ingress  mutants              --         --           --         --        --     the bench judges the rise of ``lrx_ready`` after each core reset (40 releases, 5.31 to 6.42 core cycles): mutant 5 caught, 28/30 all, 18/20 control (record R26)
+R26     352a9b7     rct_bank     sign-off (ECO)       +9.9       0            +7.0       --        0      ``make`` on a replaced machine: R23's to R25's bank byte for byte; ``rct_bank-eco`` SIGNOFF PASS (29), ``rct_bank`` SIGNOFF OPEN (27) (record R26)
+R26     352a9b7     rct_ingress  sign-off (ECO)       +20.0      0            +6.1       --        0      ``rct_ingress-eco`` SIGNOFF PASS (29), ``rct_ingress`` SIGNOFF PASS (28), R25's figures; mutants 28/30 and 18/20 (record R26)
+R26     352a9b7     rct_top      sign-off (ECO)       +29.0      0            +14.5      --        0      the top on the mended RTL through its six routed rounds by ``make`` (3 h 20 min with the partitions; every route 0 faults, no pad trimmed): SIGNOFF OPEN, 29 passed, only ``ir`` open (3.53% / 3.35%); flat insertion 590.8 ps, skew 81.3 ps; the top of record (record R26)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -165,6 +169,11 @@ top (``runs/2026-12-27-r23-r24.rst``). R25 ran by ``make`` in a clean
 clone on a replaced machine with an empty ``build/``, brought from the
 mends' merge to 2b8c589 as the record describes; its ingress sign-off runs
 of record ran with ``--record`` at 2b8c589 (``runs/2026-12-28-r25.rst``).
+R26 ran by ``make`` in a clean clone of 092c6aa on a replaced machine
+with an empty ``build/``, brought to 352a9b7 (bench and test plan only)
+before its sign-off runs, which ran by ``signoff run`` at ``-j 3`` (the
+partitions) and ``-j 10`` with ``--record`` (the top); M3 ran at 79e7ab6
+in a checkout of its own at ``-j 2`` (``runs/2026-12-29-r26.rst``).
 C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
@@ -173,4 +182,4 @@ of the landing commit, on the layouts that the named flow made.
 Short excerpts of the routed partitions' reports (worst paths, static drop,
 router markers) are in ``runs/excerpts/``; ``runs/signoff.csv`` holds the
 figures that ``signoff run --record`` wrote for the levels' runs of record
-(the top's rows from R21v, the ingress's from R25).
+(the top's rows from R26, the ingress's from R25).
