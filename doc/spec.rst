@@ -792,9 +792,11 @@ more pad out above the egress tap ``east_gates_1`` (595.5 to 573.6 ps).
 Slew and hold are repaired after it in a session of their own (``make
 top-eco-final``), because the port budgets follow the register nearest the
 mean clock arrival, chosen when the constraints are read, and a register
-under the trimmed tap had held that place (run R21). The result, run R21c,
-reads 593.7 ps of core insertion and 66.4 ps of core skew at SS, its
-latest sink bank 2's register file (``runs/2026-12-27-r21.rst``).
+under the trimmed tap had held that place (run R21). The top of record,
+run R26, whose hold and trim rounds found no tap over 593 ps, reads 590.8
+ps of core insertion and 81.3 ps of core skew at SS, its latest sink the
+top's ``u_return_pipe.posted_mid`` register, 0.2 ps after bank 2's
+register file (``runs/2026-12-29-r26.rst``).
 
 The trunk does not keep the plan's division of the insertion delay: the
 partitions' trees publish at most 214.2 ps (bank) and 186.9 ps (ingress)
