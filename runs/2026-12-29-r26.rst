@@ -61,9 +61,9 @@ against the rows that R25 wrote).
 ================================
 
 The four runs ran at ``-j 3`` in the clone. The first ``rct_bank-eco`` and
-``rct_ingress-eco`` runs found no ``../shared/lock`` beside the clone and
-gave ``lock`` N/A (28 passed each); both ran again with it in place, and
-the figures below are of those runs.
+``rct_ingress-eco`` runs found no locked limits beside the clone to
+compare and gave ``lock`` N/A (28 passed each); both ran again with them in
+place, and the figures below are of those runs.
 
 ============================  ================================================================
 Run                           Verdict and figures (``report.json``)
