@@ -77,8 +77,8 @@ its last beat. Completions without data carry no beats.
 
 The master ends every unanswered access with an error while ``csr_flush`` is
 high. The block accepts no access while ``csr_flush`` is high, and the
-register side is the last to leave a core reset, a few core cycles after the
-other ports.
+register side leaves a core reset about when ``lrx_ready`` rises, and either
+may be first (*Kaitaia-RCT Specification*, section 6.3).
 
 5. Timing at the boundary
 =========================
