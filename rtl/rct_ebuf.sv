@@ -79,31 +79,36 @@ module rct_ebuf
     in_entry <= {lrx_sop, lrx_eop, lrx_chunk_id, lrx_rank, lrx_slot, lrx_data};
   end
 
+  // Ready handshake from the core side
+  // core_ready is low while the read side is in reset and rises once the
+  // read side has seen the write pointer at zero. Its synchronizer has no
+  // reset, so that core_ready_link falls only after the read side has
+  // stopped loading, never at once with a link reset.
+  logic core_ready;
+  logic core_ready_link;
+
+  rct_sync u_ready_sync (
+    .clk   (clk_link),
+    .rst_n (1'b1),
+    .d     (core_ready),
+    .q     (core_ready_link)
+  );
+
   // Write pointer
+  // A link reset does not clear the write pointer. It is cleared on clk_link
+  // while core_ready_link is low, which follows the read side's stop, and it
+  // advances again only after lrx_ready has risen from the same synchronizer.
+  // The read side therefore never sees a cleared pointer before it has
+  // stopped, whatever order its two synchronizers resolve in.
   logic [PTR_W-1:0] wr_bin;
   logic [PTR_W-1:0] wr_bin_next;
   logic [PTR_W-1:0] wr_gray;
 
-  assign wr_bin_next = wr_bin + PTR_W'(in_valid);
-
-  always_ff @(posedge clk_link or negedge link_side_rst_n) begin
-    if (!link_side_rst_n) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else begin
-      wr_bin  <= wr_bin_next;
-      wr_gray <= to_gray(wr_bin_next);
-    end
-  end
-
-  // Entry select
-  // The enables decode a copy of the write index that has no reset. A link
-  // reset clears in_valid and wr_bin between clock edges, and a decode of
-  // wr_bin could then open the clock gate of a queued entry.
-  logic [INDEX_W-1:0] wr_index;
+  assign wr_bin_next = core_ready_link ? wr_bin + PTR_W'(in_valid) : '0;
 
   always_ff @(posedge clk_link) begin
-    wr_index <= wr_bin_next[INDEX_W-1:0];
+    wr_bin  <= wr_bin_next;
+    wr_gray <= to_gray(wr_bin_next);
   end
 
   // Entries, each on its own gated clock
@@ -114,7 +119,7 @@ module rct_ebuf
 
     rct_icg u_icg (
       .clk     (clk_link),
-      .en      (in_valid && (wr_index == INDEX_W'(i))),
+      .en      (in_valid && (wr_bin[INDEX_W-1:0] == INDEX_W'(i))),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -128,17 +133,7 @@ module rct_ebuf
     assign entry[i] = word;
   end
 
-  // Ready handshake from the core side
-  logic core_ready;
-  logic core_ready_link;
-
-  rct_sync u_ready_sync (
-    .clk   (clk_link),
-    .rst_n (link_side_rst_n),
-    .d     (core_ready),
-    .q     (core_ready_link)
-  );
-
+  // Ready output
   always_ff @(posedge clk_link or negedge link_side_rst_n) begin
     if (!link_side_rst_n) begin
       lrx_ready <= 1'b0;
@@ -191,10 +186,7 @@ module rct_ebuf
   // Read-side reset
   // The link reset is synchronized into clk_core and asserts on a clock edge
   // as well as releasing on one, so that no read-side register changes
-  // between edges under the framing registers of the core reset domain. The
-  // synchronizer samples link_rst_n, which falls before the link side clears
-  // its write pointer, so the read side stops loading no later than a cleared
-  // pointer can leave u_wr_sync.
+  // between edges under the framing registers of the core reset domain.
   logic link_released;
   logic read_side_rst_n;
 
@@ -207,14 +199,6 @@ module rct_ebuf
 
   // Test mode takes the reset straight from the pin
   assign read_side_rst_n = scan_mode ? link_rst_n : link_released;
-
-  always_ff @(posedge clk_core or negedge read_side_rst_n) begin
-    if (!read_side_rst_n) begin
-      core_ready <= 1'b0;
-    end else begin
-      core_ready <= 1'b1;
-    end
-  end
 
   // Link cut for the packet framing
   // The read-side reset sets it, and the framing takes it like a beat once
@@ -233,20 +217,38 @@ module rct_ebuf
 
   assign rd_link_down = link_cut && !rd_valid;
 
-  // Read pointer
+  // Write pointer on the core side
+  // The synchronizer has no reset, so that the read side sees the write
+  // pointer as it is, also while it is in reset.
   logic [PTR_W-1:0] wr_gray_core;
-  logic [PTR_W-1:0] rd_bin;
-  logic [PTR_W-1:0] rd_bin_next;
-  logic             rd_load;
 
   rct_sync #(.WIDTH(PTR_W)) u_wr_sync (
     .clk   (clk_core),
-    .rst_n (read_side_rst_n),
+    .rst_n (1'b1),
     .d     (wr_gray),
     .q     (wr_gray_core)
   );
 
-  assign rd_load     = !link_cut && (rd_gray != wr_gray_core) && (!rd_valid || rd_take);
+  // Ready flag
+  // After a reset the read side loads nothing until it has seen the write
+  // pointer at zero. The link side clears the pointer only once this flag
+  // has fallen, so the pointer jumps to zero while nothing is loaded, and a
+  // sampled mix of old and cleared bits reads zero only when every bit has
+  // cleared.
+  always_ff @(posedge clk_core or negedge read_side_rst_n) begin
+    if (!read_side_rst_n) begin
+      core_ready <= 1'b0;
+    end else if (wr_gray_core == '0) begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  // Read pointer
+  logic [PTR_W-1:0] rd_bin;
+  logic [PTR_W-1:0] rd_bin_next;
+  logic             rd_load;
+
+  assign rd_load     = core_ready && !link_cut && (rd_gray != wr_gray_core) && (!rd_valid || rd_take);
   assign rd_bin_next = rd_bin + PTR_W'(rd_load);
 
   always_ff @(posedge clk_core or negedge read_side_rst_n) begin

@@ -102,7 +102,7 @@ reason = "the link reset asserts asynchronously on the link side and is released
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ebuf.core_ready"]
-reason = "level that rises once after the core side leaves reset and holds; it enables link credits"
+reason = "level that falls with the read side's reset and rises once the read side has seen the write pointer at zero; on clk_link it holds the write pointer at zero while low and enables link credits; its synchronizer has no reset, so that it falls only after the read side has stopped"
 
 [[crossing]]
 scheme = "qualified"
