@@ -398,14 +398,24 @@ pipeline valid bit is cleared. The sums and bitmap words need no clearing,
 because the bitmap-valid flags are cleared and a context is armed again before
 use.
 
-``rst_link_n`` alone resets the link side of the elastic buffer (write pointer,
-credit counter, ``lrx_ready``) at once. The read side samples ``link_rst_n``
-through a two-stage synchronizer on ``clk_core`` and enters reset on the second
-or third ``clk_core`` edge after ``rst_link_n`` falls. Its assertion is
-synchronous as well as its release, because the read side feeds registers of
-the core reset domain and must change only on core edges. In reset the read
-side holds its read pointer at zero and loads nothing. A core reset puts it in
-reset at once.
+``rst_link_n`` alone resets the link side of the elastic buffer (credit
+counter, ``lrx_ready``) at once and stops its writes. The read side samples
+``link_rst_n`` through a two-stage synchronizer on ``clk_core`` and enters
+reset on the second or third ``clk_core`` edge after ``rst_link_n`` falls. Its
+assertion is synchronous as well as its release, because the read side feeds
+registers of the core reset domain and must change only on core edges. In
+reset the read side holds its read pointer at zero, loads nothing and clears
+its ready flag. A core reset puts it in reset at once.
+
+The write pointer is not cleared by the reset itself. The link side clears it
+on ``clk_link`` while the read side's ready flag, synchronized back to
+``clk_link``, is low, which is only after the read side has stopped. After
+either reset the read side loads nothing and keeps its ready flag low until
+its synchronized copy of the write pointer reads zero, which it does only when
+every bit has cleared. The read side therefore never loads from a cleared
+pointer, whatever order its two synchronizers (the link reset's and the write
+pointer's) resolve in, and the link side writes again only after
+``lrx_ready`` has risen from the same ready flag.
 
 A link reset loses the beats that have not reached the elastic buffer's read
 register when the read side enters reset, and the contexts of the packets lost
@@ -444,12 +454,17 @@ Step                                                               Cycles      n
 =================================================================  ==========  ========
 Reset tree of the link side                                        1 link      1.28
 Core side sees the link reset through its synchronizer             3 core      3.33
-Core side clears its read pointer                                  1 core      1.11
-Link side's read-pointer synchronizer carries the zero pointer     3 link      3.84
+Core side clears its read pointer and ready flag                   1 core      1.11
+Link side's synchronizers carry the zero pointer and the low flag  3 link      3.84
 Total                                                                          9.56
 =================================================================  ==========  ========
 
 9.56 ns is 7.5 ``clk_link`` cycles, so the minimum is 8 ``clk_link`` cycles.
+The write pointer is then cleared on the next ``clk_link`` edge and reaches
+the read side three core cycles later, 14.2 ns after the fall. The reset need
+not last that long, because the read side only keeps its ready flag low until
+then, which after a reset of the minimum length can delay ``lrx_ready`` by up
+to two core cycles.
 The other chain, in which the link layer sees ``lrx_ready`` low through the
 link side's synchronizer and its own input register, takes 6 link cycles.
 
@@ -482,7 +497,8 @@ still in reset. The link side is released on the second ``clk_link`` edge
 after ``link_rst_n`` rises, and the read side on the second ``clk_core`` edge
 that samples ``link_rst_n`` high once ``core_rst_n`` is released. ``lrx_ready``
 rises only when the read side's ready flag, synchronized back to ``clk_link``,
-shows that the core side has also left reset, and the credit counter then
+shows that the core side has also left reset and has seen the cleared write
+pointer, and the credit counter then
 starts at 16. After a core reset ``lrx_ready`` therefore rises 5 to 8 core
 cycles after ``core_rst_n`` is released, about when the AXI4-Lite port opens,
 and either may open first.
@@ -568,7 +584,10 @@ Failure rate                             3 x 10^-57 per second        2 x 10^-68
 Both rates are negligible. The estimate stays above 10^6 years per block as
 long as ``tau / (A - 1)`` stays below 19.6 ps, three times the assumed 6.5 ps.
 The pointer bits are bounded to one core period of skew by the specification's
-``max_delay``, so a sampled pointer is at worst one step old. The reset
+``max_delay``, so a sampled pointer is at worst one step old. The write
+pointer's clear after a reset changes several bits at once, but only while the
+read side loads nothing, and the read side waits until every bit reads zero
+(section 6.1). The reset
 synchronizers sample a change only at a reset's release, and the read side's
 also at a link reset's assertion, which adds nothing measurable.
 
@@ -1236,13 +1255,14 @@ layouts keep the smaller outlines, which route without violations.
 13.3 RTL freeze
 ---------------
 
-The RTL was frozen at commit bcdb1ed. Four faults, each shown by a failing
+The RTL was frozen at commit bcdb1ed. Five faults, each shown by a failing
 case, changed it after the freeze, and the last change to ``rtl/`` is commit
-b1afb6c: an abort of a context whose accepted packet is still open, the read
+f188b4a: an abort of a context whose accepted packet is still open, the read
 side's reset reaching the launch registers between ``clk_core`` edges, a
-header lost undecided at a link reset (review row B6), and a header right
-behind a completing packet counted as a duplicate or range drop (review row
-B5). The first full pass (runs R1 to R4) called for no RTL change: its misses are in the
+header lost undecided at a link reset (review row B6), a header right behind
+a completing packet counted as a duplicate or range drop (review row B5), and
+a write pointer that a link reset cleared before the read side had stopped
+(section 6.1). The first full pass (runs R1 to R4) called for no RTL change: its misses are in the
 grid, the clock tree and the constraints. Nor did the first routed top (run
 R10): its misses are in the top's constraints, repair and floorplan, except
 for the gate-level runs from one random start, whose cause is not yet found

@@ -250,11 +250,7 @@ earlier runs at the counts that the run table gives.
   (60 findings on R26's placed top, two for each port: edge and layer), and
   the row `top_floorplan_check` in `signoff/pending` keeps it open. A register near the west edge on each far chain end would meet
   the budget there; it has not been built.
-- The read side of the elastic buffer stops loading before a write pointer
-  that a link reset cleared can reach it only because `link_rst_n` reaches
-  the read side's synchronizer ahead of the cleared pointer reaching
-  `u_wr_sync`; the layout gives that order, but no constraint holds it. A
-  core reset asserted within the one cycle after a release still reaches
+- A core reset asserted within the one cycle after a release still reaches
   the `clk_csr` divider between edges (`runs/2026-12-28-r25.rst`, section
   2).
 - DRT-1231 (a pin without access point) in the ECO's detailed route, on
