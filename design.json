@@ -62,7 +62,7 @@
    "+test=abort",
    "+test=special",
    "+test=reset_core",
-   "+test=reset_link",
+   "+test=reset_link +then=reset_order",
    "+test=reset_xfer +init_core=16 +init_link=8 +verilator+rand+reset+2 +verilator+seed+3",
    "+test=reset_both +init_core=16 +init_link=8 +verilator+rand+reset+2 +verilator+seed+7"
   ]

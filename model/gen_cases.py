@@ -1471,6 +1471,103 @@ def gen_reset_xfer():
     s.write()
 
 
+# Link resets that fall once the read side has read every beat written,
+# with the write pointer 20 or more beats past the last reset. The read
+# pointer then addresses the entry written 16 beats before, which the link
+# never sent again. Each row gives N of contexts 0 and 1, the packets sent
+# before the last one (a and b take the next rank of context 0 or 1, u3 is a
+# three-beat packet of an unarmed chunk), the context and beats of the last
+# packet before the reset, the kind of beat in that stale entry, and the
+# reset's delay in quarter core periods after the last beat.
+ORDER_CASES = [
+    (2, 2, "a b b",          "a", 7, "eop",    44),
+    (4, 1, "a b a",          "a", 8, "header", 47),
+    (4, 2, "b a a b",        "a", 7, "eop",    50),
+    (1, 4, "b b b a",        "b", 8, "header", 53),
+    (2, 4, "a b b b u3 b",   "a", 5, "header", 56),
+    (3, 2, "a b a b",        "a", 3, "beat",   45),
+    (1, 4, "b b b b",        "a", 7, "eop",    48),
+    (4, 4, "b a b a b",      "a", 8, "header", 51),
+    (2, 3, "b a b b",        "a", 2, "beat",   46),
+]
+
+ORDER_WITNESS = 2
+
+
+def gen_reset_order():
+    s = Script("reset_order", 1313)
+    s.op("JUNK", 1)
+    s.op("CUTCHECK", 1)
+    s.op("LINKPS", LINK_NOMINAL_PS)
+    s.op("TREADY", 0, 0, 0)
+    s.op("CREADY", 0, 0, 0)
+
+    # Pointers from zero, whatever ran before
+    s.op("RESET", 2, 0, 8, 0)
+    s.op("WAITRST")
+    s.clear_counters()
+
+    sent = []
+    for number, (n_first, n_second, stream, last_ctx, last_beats, stale_kind, quarters) in \
+            enumerate(ORDER_CASES, 1):
+        s.mark(0x500 + number)
+        chunks = [s.new_chunk(), s.new_chunk()]
+        ranks = [0, 0]
+        s.arm(0, chunks[0], n_first, 1)
+        s.arm(1, chunks[1], n_second, 1)
+        witness = s.new_chunk()
+        s.arm(ORDER_WITNESS, witness, 1, 1)
+
+        # Whole packets at the full link rate
+        for item in stream.split():
+            if item[0] == "u":
+                length = int(item[1:])
+                s.raw_packet(s.new_chunk(), 0, 0, random_beats(s.rng)[:length], eop_at=-1)
+                sent += [(index == 0, False) for index in range(length)]
+                continue
+            ctx = "ab".index(item)
+            s.packet(chunks[ctx], ranks[ctx], 0)
+            ranks[ctx] += 1
+            sent += [(index == 0, index == 7) for index in range(8)]
+
+        # Last packet, the reset timed from its last beat
+        ctx = "ab".index(last_ctx)
+        beats = payload(s.rng.randrange(1, 1 << 32))[:last_beats]
+        for index, elements in enumerate(beats):
+            if index == last_beats - 1:
+                s.op("XFERQ", 2, quarters)
+            s.beat(index == 0, index == 7, chunks[ctx], ranks[ctx], 0, elements)
+            sent.append((index == 0, index == 7))
+        ranks[ctx] += 1
+
+        pointer = len(sent)
+        sop, eop = sent[pointer - 16]
+        found = "header" if sop else "eop" if eop else "beat"
+        if pointer < 20 or pointer % 32 == 0 or found != stale_kind:
+            raise ValueError("reset_order case %d: pointer %d, stale %s" % (number, pointer, found))
+        s.model.link_cut()
+        s.expect_new()
+        s.op("WAITRST")
+        sent = []
+
+        # The witness on the first credit, then what the armed contexts still need
+        s.packet(witness, 0, 0)
+        sent += [(index == 0, index == 7) for index in range(8)]
+        for ctx in (0, 1):
+            context = s.model.contexts[ctx]
+            while context.state == ARMED:
+                s.packet(chunks[ctx], ranks[ctx], 0)
+                ranks[ctx] += 1
+                sent += [(index == 0, index == 7) for index in range(8)]
+        s.sync()
+        s.op("RECOVER", (1 << ORDER_WITNESS) | 3)
+        s.drain()
+        s.read_counters()
+        s.clear_counters()
+        s.read_contexts(range(3))
+    s.write()
+
+
 def gen_reset_both():
     s = Script("reset_both", 1212)
     s.op("JUNK", 1)
@@ -1536,6 +1633,7 @@ def main():
     gen_special()
     gen_reset_core()
     gen_reset_link()
+    gen_reset_order()
     gen_reset_xfer()
     gen_reset_both()
 
