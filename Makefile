@@ -19,6 +19,7 @@ all: ci
 -include scripts/flat.mk
 -include scripts/scan_sim.mk
 -include scripts/reset_x.mk
+-include scripts/ebuf_order.mk
 -include scripts/csr.mk
 
 # -----------------------------------------------------------------------------
@@ -74,7 +75,7 @@ ci:
 	  bench-ingress=bench-ingress mutants=mutants coverage=coverage bank-gpl=bank-gpl \
 	  floorplan-check=floorplan-check early-bank=early-bank early-ingress=early-ingress \
 	  early-top=early-top route-faults-check=route-faults-check \
-	  reset-x=reset-x reset-x-fails=reset-x-fails
+	  reset-x=reset-x reset-x-fails=reset-x-fails ebuf-order=ebuf-order
 
 clean:
 	rm -rf build/*
