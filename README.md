@@ -107,7 +107,9 @@ It runs the case check, the bench at every level, the mutants, coverage, the
 bank's flow through global placement with the floorplan and scan-plan check,
 `signoff run --early` at every level, the routing-fault parser check, and
 the four-state reset simulation with its failing copies (`make reset-x`,
-`make reset-x-fails`). `.ci/run` installs what it needs and
+`make reset-x-fails`), and the link-reset runs on a copy of the RTL whose
+read side takes the link reset one `clk_core` edge late (`make
+ebuf-order`). `.ci/run` installs what it needs and
 calls it. From a clean clone of commit 352a9b7, at `THREADS=4`, it passed
 all 14 steps (639 s of steps, 10 min 39 s in all).
 
