@@ -265,11 +265,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "eco: $added cells added by $eco_mode-mode repair ($eco_repairs)"
+
+# Cells resized to another width keep their old origin, locked, and can
+# overlap a neighbour (run R27's top ECO: hold3455, a hold buffer made a
+# BUFx3, over _16870_), so they are placed and routed again like new cells.
+# A threshold swap keeps the width and stays where it is.
+set regrown {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  set old_master [[ord::get_db] findMaster [dict get $before $name]]
+  if {[$old_master getWidth] != [[$inst getMaster] getWidth]} {
+    $inst setPlacementStatus PLACED
+    lappend regrown $inst
+  }
+}
+puts "eco: [llength $regrown] cells resized to another width are placed again"
 # New cells keep one site free on each side: a new hold buffer that abutted
 # an untouched flip-flop left its scan-enable pin with no access point
 # (run R16's ECO: DRT-1231 on u_ebuf.entry[4442]$_DFF_P_/SE), and the old
 # cells' pin access holds only with their old neighbours
-set new_insts {}
+set new_insts $regrown
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend new_insts $inst
