@@ -223,8 +223,8 @@ earlier runs at the counts that the run table gives.
   the first clock edge, and `make reset-x-fails` shows that check failing on
   a copy whose `lrx_ready` flop clears on `clk_link` only
   (`tb/test_plan.rst`, section 2.3). Both run in CI.
-- Mutant survivors: the top's (2, 15, 104, 108, CI at 352a9b7), the
-  ingress's (6, 28, 93, 98) and the bank's (97, 99, 102, 103, R26) have
+- Mutant survivors: the top's (2, 104, 108) and the ingress's (6, 27, 98),
+  drawn on the RTL of f188b4a, and the bank's (97, 99, 102, 103, R26) have
   written reasons in `tb/test_plan.rst` (section 6). The ingress's 5, the
   first stage of the read side's reset synchronizer never reset, is caught
   since the bench judges the rise of `lrx_ready` after each core reset
