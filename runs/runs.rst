@@ -97,6 +97,9 @@ M3      79e7ab6     rct_ingress  mutants              --         --           --
 R26     352a9b7     rct_bank     sign-off (ECO)       +9.9       0            +7.0       --        0      ``make`` on a replaced machine: R23's to R25's bank byte for byte; ``rct_bank-eco`` SIGNOFF PASS (29), ``rct_bank`` SIGNOFF OPEN (27) (record R26)
 R26     352a9b7     rct_ingress  sign-off (ECO)       +20.0      0            +6.1       --        0      ``rct_ingress-eco`` SIGNOFF PASS (29), ``rct_ingress`` SIGNOFF PASS (28), R25's figures; mutants 28/30 and 18/20 (record R26)
 R26     352a9b7     rct_top      sign-off (ECO)       +29.0      0            +14.5      --        0      the top on the mended RTL through its six routed rounds by ``make`` (3 h 20 min with the partitions; every route 0 faults, no pad trimmed): SIGNOFF OPEN, 29 passed, only ``ir`` open (3.53% / 3.35%); flat insertion 590.8 ps, skew 81.3 ps; the top of record (record R26)
+R27     cc122b2     rct_ingress  sign-off (ECO)       +23.2      0            +6.7       --        0      the mended buffer of f188b4a from synthesis by ``make``: ``rct_ingress-eco`` SIGNOFF PASS (28), ``rct_ingress`` SIGNOFF PASS (27); mutants 28/30 and 19/20 (record R27)
+R27     f5cd316     rct_bank     sign-off (ECO)       +9.9       0            +7.0       --        0      ECO again after the resize fix, byte for byte as R26's: ``rct_bank-eco`` SIGNOFF PASS (28), ``rct_bank`` SIGNOFF OPEN (26) (record R27)
+R27     f5cd316     rct_top      ECO (final round)    --         --           --         --        --     the top from synthesis on the mended RTL: route round clean, final round stopped on DRT-1231 (5,738 faults after its retry); no sign-off run (record R27)
 ======  ==========  ===========  ===================  =========  ===========  =========  ========  =====  ===================================================
 
 A star marks a run made with a working copy that differed from the named
@@ -174,7 +177,14 @@ with an empty ``build/``, brought to 352a9b7 (bench and test plan only)
 before its sign-off runs, which ran by ``signoff run`` at ``-j 3`` (the
 partitions) and ``-j 10`` with ``--record`` (the top); M3 ran at 79e7ab6
 in a checkout of its own at ``-j 2`` (``runs/2026-12-29-r26.rst``).
-C5 and T4 ran in sessions of
+R27 ran by ``make`` in the clone of R26, whose ``build/`` it kept: the
+ingress and the top from synthesis on the RTL of f188b4a, then the
+partitions' ECOs again and the top from its ECO round at f5cd316, which
+left the partitions byte for byte as before (their SPEF headers aside).
+Its sign-off runs ran by ``signoff run`` with ``--record`` at ``-j 3``
+beside the top's flow: the ingress's at cc122b2 and the bank's at f5cd316.
+The top's final round stopped on routing faults, so the top has no
+sign-off run in R27 (``runs/2026-12-29-r27.rst``). C5 and T4 ran in sessions of
 their own at 3 threads on the placements named in their record. The
 sign-off runs of R2 and R3 were repeated with the bench and configurations
 of the landing commit, on the layouts that the named flow made.
@@ -182,4 +192,4 @@ of the landing commit, on the layouts that the named flow made.
 Short excerpts of the routed partitions' reports (worst paths, static drop,
 router markers) are in ``runs/excerpts/``; ``runs/signoff.csv`` holds the
 figures that ``signoff run --record`` wrote for the levels' runs of record
-(the top's rows from R26, the ingress's from R25).
+(the partitions' rows from R27, the top's from R26).

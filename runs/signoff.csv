@@ -32,35 +32,35 @@ rct_bank-eco,wire_length_um,147890
 rct_ingress,bench_beats_per_kcycle,1000
 rct_ingress,bench_power_from_ns,6274
 rct_ingress,bench_power_to_ns,10861
-rct_ingress,cell_area_um2,5787.47
+rct_ingress,cell_area_um2,5807.35
 rct_ingress,core_area_um2,9968.17
 rct_ingress,die_area_um2,10200
 rct_ingress,excepted_endpoints,1212
 rct_ingress,exceptions,14
-rct_ingress,hold_slack_ns,0.006066
+rct_ingress,hold_slack_ns,0.006711
 rct_ingress,max_delays_ns,1.111
 rct_ingress,period_ns,1.111
-rct_ingress,power_mw,22.6857
-rct_ingress,setup_slack_ns,0.019966
-rct_ingress,synth_cells,24785
-rct_ingress,timed_endpoints,34444
-rct_ingress,wire_length_um,205296
+rct_ingress,power_mw,22.6848
+rct_ingress,setup_slack_ns,0.023218
+rct_ingress,synth_cells,24780
+rct_ingress,timed_endpoints,34405
+rct_ingress,wire_length_um,203724
 rct_ingress-eco,bench_beats_per_kcycle,1000
 rct_ingress-eco,bench_power_from_ns,6274
 rct_ingress-eco,bench_power_to_ns,10861
-rct_ingress-eco,cell_area_um2,5787.47
+rct_ingress-eco,cell_area_um2,5807.35
 rct_ingress-eco,core_area_um2,9968.17
 rct_ingress-eco,die_area_um2,10200
 rct_ingress-eco,excepted_endpoints,1212
 rct_ingress-eco,exceptions,14
-rct_ingress-eco,hold_slack_ns,0.006066
+rct_ingress-eco,hold_slack_ns,0.006711
 rct_ingress-eco,max_delays_ns,1.111
 rct_ingress-eco,period_ns,1.111
-rct_ingress-eco,power_mw,22.6857
-rct_ingress-eco,setup_slack_ns,0.019966
-rct_ingress-eco,synth_cells,24785
-rct_ingress-eco,timed_endpoints,34444
-rct_ingress-eco,wire_length_um,205296
+rct_ingress-eco,power_mw,22.6848
+rct_ingress-eco,setup_slack_ns,0.023218
+rct_ingress-eco,synth_cells,24780
+rct_ingress-eco,timed_endpoints,34405
+rct_ingress-eco,wire_length_um,203724
 rct_top,bench_beats_per_kcycle,1000
 rct_top,bench_power_from_ns,6274
 rct_top,bench_power_to_ns,10861

@@ -28,8 +28,19 @@ left out of the picture: 560.2 x 112 um, the ingress and four banks as
 hardened blocks, the top's west region and the egress in the east region,
 the clock trunk in the south channel.*
 
-**Status: not signed off.** Every level has been built by `make` on the
-current RTL and judged by `signoff` (run R26, `runs/2026-12-29-r26.rst`).
+**Status: not signed off.** The elastic buffer was mended at f188b4a (the
+write pointer is cleared only behind the read side's ready flag,
+*Kaitaia-RCT Specification*, section 6.1). On that RTL, run R27
+(`runs/2026-12-29-r27.rst`) rebuilt the ingress by `make` and gave
+`rct_ingress-eco` and `rct_ingress` SIGNOFF PASS (28 and 27 checks with
+`--record`: setup +23.2 ps at SS, hold +6.7 ps at FF); the bank, whose
+RTL did not change, came out byte for byte as before and gave
+`rct_bank-eco` SIGNOFF PASS (28) and `rct_bank` SIGNOFF OPEN under its row.
+R27's top stopped in its final ECO round on routing faults (DRT-1231), so
+the top has not been signed off on the mended RTL, and the top of record
+below is still R26's, built on the RTL before f188b4a. Until R27,
+every level had been built by `make` on the RTL of its time and judged
+by `signoff` (run R26, `runs/2026-12-29-r26.rst`).
 `rct_bank-eco` and `rct_ingress-eco`, whose layouts the top carries, give
 SIGNOFF PASS (29 checks each), and `rct_ingress` SIGNOFF PASS (28).
 `rct_top` gives SIGNOFF OPEN: 29 checks passed, and only `ir` open under
@@ -39,7 +50,8 @@ SRAMs at the specification's figures alone the top drops 1.35% and
 1.91%, `make ir-sram` on R26). `rct_bank`, the bank's layout before its
 functional ECO, gives SIGNOFF OPEN (27 passed, setup -0.3 ps at SS under
 its pending row); the ECO's sizes repair it. The RTL is the ingress's
-mended RTL of R25 (commits 5215a88 to b1afb6c, `runs/2026-12-28-r25.rst`).
+mended RTL of R25 (commits 5215a88 to b1afb6c, `runs/2026-12-28-r25.rst`),
+without f188b4a.
 On a replaced machine with an empty `build/`, `make` rebuilt both
 partitions and the top through its six routed rounds in 3 h 20 min at the
 pinned thread counts, the partitions' four sign-off runs at `-j 3` beside
@@ -110,8 +122,8 @@ the four-state reset simulation with its failing copies (`make reset-x`,
 `make reset-x-fails`), and the link-reset runs on a copy of the RTL whose
 read side takes the link reset one `clk_core` edge late (`make
 ebuf-order`). `.ci/run` installs what it needs and
-calls it. From a clean clone of commit 352a9b7, at `THREADS=4`, it passed
-all 14 steps (639 s of steps, 10 min 39 s in all).
+calls it. From a clean clone of commit e033d7f, at `THREADS=4`, it passed
+all 15 steps (11 min 44 s in all).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
@@ -263,7 +275,12 @@ earlier runs at the counts that the run table gives.
   the top's route round therefore routes the whole placement anew, which
   routed clean (R20w). The ECO stages now count the router's faults and the
   nets left without wire, and stop on any (`flow/lib/route_faults.tcl`).
-  R21, R21c and every stage of R26 met no DRT-1231.
+  R21, R21c and every stage of R26 met no DRT-1231. R27 met it twice, in
+  the hold round (`u_egress.entry[3291]/SE`, faults left to the route
+  round, which routed clean) and in the final round
+  (`u_egress.entry[2489]/SE`), whose retry left 5,738 faults and stopped
+  the stage, so R27's top has no layout of record and no sign-off run on
+  the mended RTL (`runs/2026-12-29-r27.rst`, section 5).
 - `make signoff` has not run as one command to its end. R26 ran its parts
   by their own targets in a clean clone on a replaced machine with an empty
   `build/`: `make bank-views` and `make ingress-views` side by side, then
