@@ -662,6 +662,10 @@ def gen_registers():
     s.op("WR", REG_ARM_CHUNK + 2, 0x00ABCDEF, 0)
     s.model.write(REG_ARM_CHUNK, 0x00ABCDEF)
     s.read(REG_ARM_CHUNK)
+    # A counter clear is not a COMMAND write: COMMAND_STATUS keeps its reset
+    # value, bit 8 low
+    s.write_reg(COUNTER_OFFSET["accepted"], 0)
+    s.read(REG_COMMAND_STATUS)
 
     # Refusals in their order
     s.mark(2)
@@ -750,11 +754,15 @@ def gen_registers():
     s.command(7, 2)
     s.drain()
 
-    # Counter clear
+    # Counter clear. A refused COMMAND write first: no clear may replace its
+    # result in COMMAND_STATUS
     s.mark(6)
     s.read_counters()
+    s.command(0, 3)
+    s.read(REG_COMMAND_STATUS)
     for name in COUNTERS:
         s.write_reg(COUNTER_OFFSET[name], 0x5A5A5A5A)
+        s.read(REG_COMMAND_STATUS)
     s.read_counters()
 
     # Two writes, then two reads, issued back to back
