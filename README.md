@@ -111,7 +111,9 @@ bank's flow through global placement with the floorplan and scan-plan check,
 the four-state reset simulation with its failing copies (`make reset-x`,
 `make reset-x-fails`), and the link-reset runs on a copy of the RTL whose
 read side takes the link reset one `clk_core` edge late (`make
-ebuf-order`). `.ci/run` installs what it needs and
+ebuf-order`), and the listed one-line RTL faults, each of which its bench
+run must catch, with a copy of the scripts that must leave one a survivor
+(`make rtl-faults`, `make rtl-faults-fails`). `.ci/run` installs what it needs and
 calls it. From a clean clone of commit 336cb2c, at `THREADS=4`, it passed
 all 15 steps (11 min 8 s in all).
 
@@ -241,6 +243,16 @@ earlier runs at the counts that the run table gives.
   the first clock edge, and `make reset-x-fails` shows that check failing on
   a copy whose `lrx_ready` flop clears on `clk_link` only
   (`tb/test_plan.rst`, section 2.3). Both run in CI.
+- `tests/cases/rtl_faults.list` holds one-line RTL faults found outside
+  sign-off's mutant draw that passed the bench until a case was added; `make
+  rtl-faults` builds the bench on each and fails unless its run catches it
+  (`tb/test_plan.rst`, section 6.1). Its one row, a counter clear that
+  writes COMMAND_STATUS (`rtl/rct_csr.sv`, the counter-clear branch of the
+  access engine), is caught by the `registers` run, which reads
+  COMMAND_STATUS after a counter clear from reset and after each clear that
+  follows a refused COMMAND write. The sign-off runs of record (R27, R29)
+  ran the `registers` script before those reads were added; its gate-level
+  run on R29's netlist has not been run with them.
 - Mutant survivors: the top's (2, 104, 108) and the ingress's (6, 27, 98),
   drawn on the RTL of f188b4a, and the bank's (97, 99, 102, 103, R26) have
   written reasons in `tb/test_plan.rst` (section 6). The ingress's 5, the
