@@ -114,8 +114,8 @@ read side takes the link reset one `clk_core` edge late (`make
 ebuf-order`), and the listed one-line RTL faults, each of which its bench
 run must catch, with a copy of the scripts that must leave one a survivor
 (`make rtl-faults`, `make rtl-faults-fails`). `.ci/run` installs what it needs and
-calls it. From a clean clone of commit 336cb2c, at `THREADS=4`, it passed
-all 15 steps (11 min 8 s in all).
+calls it. From a clean clone of commit 74b8518, at `THREADS=4`, it passed
+all 17 steps (18 min 51 s in all; the mutants step 406 s of it).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at each level, before and after each partition's functional
